@@ -101,10 +101,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC           = $(PROJECT_ROOT)/constraints/splitter_core/flow.sdc
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts.tcl
 export TOP_CHANNEL_SLOW_LIB   = $(CHANNEL_SLOW_LIB)
-# Hold is repaired to 30 ps. With 10 ps, run 11 read +1.3 ps at global
-# route and -13.8 ps once routed, at the west bus station's fb_in inputs,
-# with each corner reading the extracted parasitics of its own.
-export HOLD_SLACK_MARGIN      = 30
+# Hold is repaired to 20 ps. Run 11 (10 ps) read +1.3 ps at global route
+# and -13.8 ps once routed, at the west bus station's fb_in inputs, whose
+# registers the tree clocked 73 ps after the mean. Run 14 (30 ps) put hold
+# buffers on the BIST controller's setup-critical paths and lost 111 ps of
+# setup there. The levelled leaves (top_clock_balance.tcl) take away most
+# of that skew, and the routed top's last misses go to the ECO stage.
+export HOLD_SLACK_MARGIN      = 20
 
 # ROUTING
 # Signals stay on M7 and below (MAX_ROUTING_LAYER above), M8 and M9 carry
