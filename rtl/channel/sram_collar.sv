@@ -125,8 +125,18 @@ module sram_collar (
 `ifndef SYNTHESIS
   // ASSERTIONS
   // The chip enable stays low in the 16 cycles after a change of the BIST select.
+  // Nothing is promised before the first reset: the top's reset reaches the
+  // partition through a two-flop synchronizer, so a netlist that starts from
+  // arbitrary register states may enable the SRAM in its first cycles.
   logic       select_seen;
   logic [4:0] since_change;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     select_seen <= mbist_en;
@@ -141,7 +151,7 @@ module sram_collar (
   end
 
   always @(posedge clk) begin
-    if (!rst && since_change < 5'd16) begin
+    if (reset_seen && !rst && since_change < 5'd16) begin
       assert (!sram_ce);
     end
   end
