@@ -54,12 +54,24 @@ set_input_delay {*}$bus_side -min 0 [get_ports fb_in_*]
 set_output_delay {*}$bus_side -max 450 [get_ports fb_out_*]
 set_output_delay {*}$bus_side -min 0 [get_ports fb_out_*]
 
-# scan chains, 30% of the period outside
+# scan chains, 30% of the period outside. Chains 0 to 3 are the top's own:
+# each starts on pix_clk flops and ends, after its lockup latch, on bus_clk
+# flops, so its scan_out counts from bus_clk. Chains 4 to 35 are the
+# partitions' and stay on pix_clk at both ends.
 set scan_share [expr {0.30 * $pix_period}]
+set bus_scan_share [expr {0.30 * $bus_period}]
 set_input_delay {*}$pixel_side -max $scan_share [get_ports scan_in*]
 set_input_delay {*}$pixel_side -min 0 [get_ports scan_in*]
-set_output_delay {*}$pixel_side -max $scan_share [get_ports scan_out*]
-set_output_delay {*}$pixel_side -min 0 [get_ports scan_out*]
+set top_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set partition_scan_names {}
+for {set chain 4} {$chain < 36} {incr chain} {
+    lappend partition_scan_names "scan_out\[$chain\]"
+}
+set partition_scan_out [get_ports $partition_scan_names]
+set_output_delay {*}$bus_side -max $bus_scan_share $top_scan_out
+set_output_delay {*}$bus_side -min 0 $top_scan_out
+set_output_delay {*}$pixel_side -max $scan_share $partition_scan_out
+set_output_delay {*}$pixel_side -min 0 $partition_scan_out
 
 # ASYNCHRONOUS INPUTS
 # pix_rst_n, bus_rst_n and mbist_en each feed only the first stage of a

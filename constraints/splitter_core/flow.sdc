@@ -74,8 +74,16 @@ set_false_path -setup -from [get_ports {test_mode scan_en}] -to [get_clocks bus_
 
 # Scan ports are timed at 10 ns in shift. Here only their hold is of
 # interest, so they also get the whole period.
+# The top's own chains 0 to 3 end on bus_clk flops, after their lockup
+# latches, so their scan_out counts from bus_clk; the partitions' chains
+# stay on pix_clk.
 set_input_delay {*}$pixel_side 0 [get_ports scan_in*]
-set_output_delay {*}$pixel_side 0 [get_ports scan_out*]
+set partition_scan_names {}
+for {set chain 4} {$chain < 36} {incr chain} {
+    lappend partition_scan_names "scan_out\[$chain\]"
+}
+set_output_delay {*}$bus_side 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$pixel_side 0 [get_ports $partition_scan_names]
 
 # ASYNCHRONOUS INPUTS
 # pix_rst_n, bus_rst_n and mbist_en each feed only the first stage of a
