@@ -100,7 +100,7 @@ signoff-channel:
 
 signoff-top:
 	$(MAKE) --no-print-directory top-views top-synth top-floorplan top-place top-cts \
-	    top-grt top-route top-final
+	    top-grt top-route top-final top-eco
 	$(SIGNOFF) run signoff/splitter_core.toml -j $(JOBS)
 
 # HAND-OFF VIEWS
@@ -115,7 +115,7 @@ handoff:
 	cp $(BUILD)/signoff/output_channel/layout/final.v $(HANDOFF)/output_channel/output_channel.v
 	cp $(BUILD)/signoff/output_channel/parasitics/*.spef $(HANDOFF)/output_channel/
 	cp constraints/output_channel/*.sdc $(HANDOFF)/output_channel/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/splitter_core/splitter_core.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF)/splitter_core/splitter_core.gds
 	cp $(BUILD)/signoff/splitter_core/layout/final.v $(HANDOFF)/splitter_core/splitter_core.v
 	cp $(BUILD)/signoff/splitter_core/parasitics/*.spef $(HANDOFF)/splitter_core/
 	cp constraints/splitter_core/*.sdc $(HANDOFF)/splitter_core/

@@ -104,17 +104,24 @@ Pins by edge
      - ``fb_in_data[287:0]``, ``fb_in_valid``
      - 289
    * - west
-     - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in[35:0]``,
-       ``scan_out[35:0]``
-     - 75
+     - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in[3:0]``,
+       ``scan_out[3:0]`` (the top's own chains)
+     - 11
    * - north
      - ``tx0_*`` to ``tx3_*`` (``txk_data[39:0]``, ``txk_valid``), each
        above its partition, 0 to 3 from west to east
      - 164
+   * - north, M7
+     - ``scan_in`` and ``scan_out`` bits 4p+4 to 4p+7 of partitions 0 to 3,
+       each above its partition's scan pin
+     - 32
    * - south
      - ``tx4_*`` to ``tx7_*``, each below its partition, 4 to 7 from west to
        east
      - 164
+   * - south, M7
+     - the same for partitions 4 to 7, below their partitions
+     - 32
    * - east
      - ``sts_data[15:0]``, ``sts_valid``, ``sts_ready``
      - 18
@@ -124,7 +131,7 @@ Pins by edge
 
 The west and east pins lie within the spine's 50 um span where possible. At
 one pin every second track that span offers about 900 sites on M4 and M6,
-for 402 pins on the west edge and 307 on the east. The port budgets (input
+for 338 pins on the west edge and 307 on the east. The port budgets (input
 and output delays against the mean arrival of each port's own clock) are in
 the plan, section Timing budgets, and in the SDC.
 
@@ -148,8 +155,12 @@ Scan chain order
 ----------------
 
 The core has 36 scan chains, shifted at 100 MHz with ``test_mode`` and
-``scan_en`` high. Each chain has its own ``scan_in`` and ``scan_out`` bit on
-the west edge.
+``scan_en`` high. Each chain has its own ``scan_in`` and ``scan_out`` bit:
+the top's four chains on the west edge, and each partition's four on M7 on
+the north or south edge, right above or below that partition's scan pins,
+whose wires cross the partition on M7. (From the west edge, the wire to the
+far partitions was 560 um long and missed the scan ports' 30% budget in
+the functional modes.)
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +186,13 @@ the west edge.
   holds the shifted-in bit inverted i-1 times, and a chain of n flops
   inverts from ``scan_in`` to ``scan_out`` when n is odd. The chain list
   gives each flop's polarity for pattern generation.
-* Where a top chain passes from ``pix_clk`` flops to ``bus_clk`` flops or
-  back, it goes through a lockup latch that is transparent while the
-  launching clock is low. The latch does not invert. Partition chains have
-  one clock and no lockup latch.
+* Each top chain starts on ``pix_clk`` flops and passes, through a lockup
+  latch that is transparent while ``pix_clk`` is low, to ``bus_clk`` flops,
+  on which it ends, so ``scan_out[3:0]`` are timed against ``bus_clk``. The
+  latch does not invert. Partition chains have one clock and no lockup
+  latch.
 * In ``test_mode`` the SRAMs are disabled and bypassed, and the clock gates
   are open.
-
-Scan stitching is not built yet. Until then ``scan_out`` is driven low and
-``scan_in`` is unread.
 
 BIST result format
 ------------------

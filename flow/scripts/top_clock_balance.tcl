@@ -28,6 +28,15 @@ proc pin_location { pin } {
     [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
+# LONG CLOCK WIRES
+# The tree builder's last level reaches the leaf buffers and the registers
+# of spread groups (the broadcast registers beside each partition) over
+# wires of 150 um and more. Routed, run 14 read 141 ps of clock-pin slew at
+# the typical corner there, against 60 ps. Clock wires are buffered to at
+# most TOP_CLOCK_WIRE_UM before the arrivals below are levelled.
+repair_clock_nets -max_wire_length $::env(TOP_CLOCK_WIRE_UM)
+estimate_parasitics -placement
+
 set partitions [get_cells -filter "ref_name == output_channel"]
 set partition_pins [get_pins -of_objects $partitions -filter "name == pix_clk"]
 if { [llength $partition_pins] != 8 } {

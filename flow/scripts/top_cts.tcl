@@ -10,6 +10,10 @@ read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
 # REPAIR
+# After the tree, hold is repaired to TOP_CTS_HOLD_MARGIN. Global routing
+# repairs to HOLD_SLACK_MARGIN, and the routed top's ECO to its own margin
+# with extracted parasitics.
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_CTS_HOLD_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -50,6 +50,10 @@ global_route -start_incremental
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# Slew and capacitance first: routed, run 14's long bus wires between the
+# stations' repeaters (BUFx3) read up to 450 ps of slew at the slow corner,
+# over the SDC's 320 ps, which the router's estimate had not shown.
+repair_design_helper
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -skip_buffer_removal -skip_pin_swap -verbose

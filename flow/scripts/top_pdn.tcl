@@ -9,13 +9,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps. The top has no M5 or M6 straps, so the spine's long routes on M4
 # and M6 and the pins on the die edges have those layers to themselves.
 # M7 runs over the whole die and lands on the partitions' M6 straps. M8
-# and M9 form the mesh that the bumps feed.
+# and M9 form the mesh that the bumps feed. With 0.401 ohm a square on M8
+# and M9 and 1.6 um straps every 25 um, the mesh read 6.3 ohm a square in
+# each direction, and run 14 dropped 2.4% (VDD) and 2.8% (VSS) with bumps
+# 50 um apart, about the same with bumps 35 um apart: the drop sat in the
+# mesh, not in the bump count. The straps now repeat every 8 um (2.0 ohm a
+# square), at the width that passed the deck.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}

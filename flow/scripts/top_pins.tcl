@@ -77,6 +77,39 @@ proc place_edge { names x centre } {
   }
 }
 
+# PARTITION SCAN PORTS
+# A scan port wired straight to a partition's scan pin stands on M7 at the
+# north (k < 4) or south (k >= 4) die edge, at that pin's x. The partition's
+# scan pins face the spine, so the port's wire runs over the partition on
+# M7, which the partitions leave free, about 140 um. From the west edge,
+# run 14 reached u_channel7 over 560 um and missed setup in func by 161 ps.
+# M7 keeps these ports off the M5 tracks of the tx pins on the same edges.
+set placed_scan 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![regexp {^scan_(in|out)\[} $name] } {
+    continue
+  }
+  set target NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] == "output_channel" } {
+      set target $iterm
+    }
+  }
+  if { $target == "NULL" } {
+    continue
+  }
+  if { ![regexp {u_channel([0-7])} [[$target getInst] getName] -> partition] } {
+    utl::error FLW 983 "$name reaches [[$target getInst] getName], which is not a numbered partition"
+  }
+  set box [$target getBBox]
+  set x [expr { ([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0 }]
+  set y [expr { $partition < 4 ? $die_uy : $die_ly }]
+  place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size {0.032 0.256} \
+    -force_to_die_boundary
+  incr placed_scan
+}
+
 # WEST AND EAST GROUPS
 # Bus bits run in order from south to north, with the clocks, resets and
 # test pins in the middle of the west edge.
@@ -86,6 +119,9 @@ set east {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [$bterm getSigType] in {POWER GROUND} || [regexp {^tx[0-7]_} $name] } {
+    continue
+  }
+  if { [$bterm getFirstPinPlacementStatus] in {FIRM LOCKED} } {
     continue
   }
   if { [regexp {^(sts_|fb_out_)} $name] } {
@@ -103,8 +139,8 @@ set west [concat [lrange $west_bus 0 [expr { $half - 1 }]] [lsort -dictionary $w
 
 place_edge $west $die_lx $spine_centre
 place_edge [lsort -dictionary $east] $die_ux $spine_centre
-utl::info FLW 981 [format "%d output pins over their partitions, %d west and %d east pins" \
-  $placed_outputs [llength $west] [llength $east]]
+utl::info FLW 981 [format "%d output pins over their partitions, %d scan pins over their partitions, %d west and %d east pins" \
+  $placed_outputs $placed_scan [llength $west] [llength $east]]
 
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] ni {FIRM LOCKED} } {

@@ -101,15 +101,28 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC           = $(PROJECT_ROOT)/constraints/splitter_core/flow.sdc
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts.tcl
 export TOP_CHANNEL_SLOW_LIB   = $(CHANNEL_SLOW_LIB)
-# Hold is repaired to 20 ps. Run 11 (10 ps) read +1.3 ps at global route
-# and -13.8 ps once routed, at the west bus station's fb_in inputs, whose
-# registers the tree clocked 73 ps after the mean. Run 14 (30 ps) put hold
-# buffers on the BIST controller's setup-critical paths and lost 111 ps of
-# setup there. The levelled leaves (top_clock_balance.tcl) take away most
-# of that skew, and the routed top's last misses go to the ECO stage.
-export HOLD_SLACK_MARGIN      = 20
+# Longest unbuffered clock wire after the tree: a BUFx24 on 80 um of M5
+# keeps the clock pins' slew near 40 ps at the typical corner.
+export TOP_CLOCK_WIRE_UM      = 80
+# Hold is repaired to 20 ps after the tree, and only to 0 ps at global
+# route. Run 11 (10 ps) read +1.3 ps at global route and -13.8 ps once
+# routed, at the west bus station's fb_in inputs, whose registers the tree
+# clocked 73 ps after the mean. Run 14 (30 ps) and run 16 (20 ps) put hold
+# buffers at global route on the BIST controller's setup-critical paths
+# (u_mbist/macro to address_next), which then read 65 and 118 ps short of
+# setup there; the router's estimate reads setup about 50 ps pessimistic
+# (run 14: -65.4 ps at global route, -10.1 ps routed). The levelled leaves
+# (top_clock_balance.tcl) take away most of the skew, and the routed top's
+# last hold misses go to the ECO stage, which sees extracted parasitics.
+export TOP_CTS_HOLD_MARGIN    = 20
+export HOLD_SLACK_MARGIN      = 0
 
 # ROUTING
+# Repair keeps slew 20% under the SDC's limit: routed, run 14 read up to
+# 450 ps on the bus repeaters' long wires against 320 ps, which the
+# router's estimate at global route had not shown. The ECO stage repairs
+# what is left with extracted parasitics.
+export SLEW_MARGIN = 20
 # Signals stay on M7 and below (MAX_ROUTING_LAYER above), M8 and M9 carry
 # only the grid.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl
