@@ -110,7 +110,5 @@ set_false_path -hold -from [get_ports bus_rst_n]
 set_max_delay 841.7 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks bus_clk]
 # Scan and test paths only, hold checked in shift
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks bus_clk]
-# Scan paths only, bounded as above
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks bus_clk] -to [get_clocks pix_clk]
-# Scan paths only, hold checked in shift
-set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks pix_clk]
+# The chains end on bus_clk flops and their scan_out counts from bus_clk,
+# so no path runs from bus_clk to pix_clk.

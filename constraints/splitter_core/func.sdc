@@ -20,13 +20,14 @@ source [file join [file dirname [info script]] clocks.sdc]
 
 # CLOCK CROSSINGS
 # No functional data crosses between pix_clk and bus_clk. The top's scan
-# chains do, through lockup latches, and are timed in shift, where both
-# ports carry the tester's clock. Here those paths get a bound of one period
-# of the launching clock and no hold check.
-set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks bus_clk]
-# Scan paths only, hold checked in shift
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks bus_clk]
-# Scan paths only, bounded as above
-set_max_delay $bus_period -ignore_clock_latency -from [get_clocks bus_clk] -to [get_clocks pix_clk]
-# Scan paths only, hold checked in shift
-set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks pix_clk]
+# chains do, from pix_clk flops through their lockup latches into bus_clk
+# flops, on which they end, and are timed in shift, where both ports carry
+# the tester's clock. Here those paths get a bound of one pixel period and
+# no hold check. They exist only once the chains are stitched in the
+# layout, so a netlist from before stitching gets neither exception.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+    # Scan paths only, bounded to one period of the launching clock
+    set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks bus_clk]
+    # Scan paths only, hold checked in shift
+    set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks bus_clk]
+}

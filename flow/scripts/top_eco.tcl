@@ -38,6 +38,34 @@ proc eco_slack { stage } {
 
 eco_slack before
 
+# GRID VIA SPACING
+# A top built before the grid's M2-to-M7 stacks got their cut pitch
+# (top_pdn.tcl) has V6 arrays of 8 cuts 34 nm apart, where the deck wants
+# 45 nm (V6.S.1-2-3, 42,499 markers on run 14). Each such via definition
+# gets 46 nm between cuts, as many cuts as fit in its old span, and so the
+# same or a smaller pad. A top built with the cut pitch has none, and this
+# changes nothing there.
+set respaced 0
+foreach via [$block getVias] {
+  if { ![$via hasParams] } {
+    continue
+  }
+  set params [$via getViaParams]
+  if { [[$params getCutLayer] getName] ne "V6" || [$params getXCutSpacing] >= 46 } {
+    continue
+  }
+  set size [$params getXCutSize]
+  set cols [$params getNumCutCols]
+  set spacing [$params getXCutSpacing]
+  set span [expr { $cols * $size + ($cols - 1) * $spacing }]
+  $params setXCutSpacing 46
+  $params setNumCutCols [expr { max(1, int(($span + 46) / ($size + 46))) }]
+  $via setViaParams $params
+  incr respaced
+  puts "ECO via [$via getName]: $cols cuts $spacing nm apart became [$params getNumCutCols] cuts 46 nm apart"
+}
+puts "ECO grid vias respaced: $respaced"
+
 # CELLS BEFORE
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -22,7 +22,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The M2-to-M7 stacks get the same cut pitch as the partitions' M6-M7
+# arrays: at pdngen's default, run 14's V6 cuts stood closer than the
+# deck's 45 nm (V6.S.1-2-3, 42,499 markers in the windows checked).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
 # pdngen's default cut arrays break the via spacing rules above M6, so the
