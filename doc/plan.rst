@@ -472,6 +472,33 @@ run records *Partition outline from the first placement* and *Top level:
 first placement with eight partitions* give the figures. Both outlines are
 fixed at RTL freeze.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the state of commit 0eb002b (both levels). Its
+synthesized logic is that of commit 522263f; 0eb002b changed only a
+simulation assertion in the SRAM collar, after the top's gate-level runs
+failed on it. The partition built from it (run 15) has, once routed,
+3,295.8 um2 of standard cells (tree, repair and hold buffers included),
+78.6 um2 of taps and 5,617.9 um2 of SRAMs, 8,992.3 um2 in all. At the
+utilization target of 52% that needs 8,992.3 / 0.52 = 17,293 um2 of core.
+The core of 131.652 x 131.76 um (2,438 sites of 0.054 um by 488 rows of
+0.27 um, 17,346.5 um2) is 0.3% above that, holds the four upright SRAMs
+(84 um) with their collar channels, and gives 51.8%; with the 1.08 um ring
+on each side the partition die is 133.812 x 133.92 um.
+
+The die follows from that outline with the channels at most 12 um:
+
+* pitch of the partitions: 133.812 + 10.0 = 143.812 um, rounded up to
+  whole M5 tracks and sites (0.432 um), 143.856 um, which leaves channels of
+  10.044 um;
+* width: 6.048 + 3 x 143.856 + 133.812 + 6.048 = 577.476 um;
+* height: 6.21 + 2 x 133.92 + 50.22 (spine) + 6.21 = 330.48 um (1.75:1).
+
+Both outlines are fixed from RTL freeze on. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in the
+run records with that reason.
+
 Size
 ~~~~
 

@@ -452,3 +452,9 @@ arrival. Coverage is 100% of lines and branches; 27 of 30 mutants and 17 of
 ``runs/signoff.csv``. The SRAM figures rest on its typical-only view with
 10% derate and are estimates. Hold at the SRAM inputs is 3.8 ps at the fast
 corner, the smallest margin in the block.
+
+After the SRAM collar's assertion was armed by the first reset (commit
+0eb002b, simulation only), the whole sign-off run of run 15 was repeated on
+commit 98bfade (``signoff run signoff/output_channel.toml -j 3 --record``):
+SIGNOFF PASS, with the same figures (setup +62.1 ps, hold +3.8 ps, 16
+figures unchanged in ``runs/signoff.csv``).
