@@ -100,6 +100,11 @@ Verilog. `.ci/run` checks that they are present.
 | `make ci-flow` | the partition through global placement, with its constraint, macro and supply checks and the floorplan check |
 | `make early` | `signoff run --early` on both levels |
 | `make channel-synth`, `channel-place`, `channel-abstract`, `top-synth`, `top-place`, ... | flow stages (`flow/Makefile.flow`) |
+| `make top-eco` | the top's ECO stage on its routed database: grid via spacing, slew, hold and setup repair, reroute, fill, final report and GDS, in the flow variant `eco` |
+| `make signoff` | both levels from a clean checkout to GDS (the top through its ECO stage), `signoff run` on each, the own checks and the scan shift simulation on the final netlists |
+| `make own-checks` | the project's own checks: SLVT share, SRAM path slack, flat timing across both levels (each copy's SPEF, SS and FF, every mode), four-state simulation of RTL and netlists, floorplan targets on the routed databases |
+| `make scan-shift SCAN_STAGE_DB=6_final` | flushes every chain of both levels on the final netlists |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels into `build/handoff` |
 
 `make test` runs, side by side: bench, coverage and mutants at both levels
 (`signoff run --only lock,design,bench,coverage,mutants`), the partition
