@@ -139,17 +139,17 @@ Power
 -----
 
 The core has one supply, VDD, and ground, VSS. Supplies enter only through
-the top's M9. The M8 and M9 mesh is fed at bump sites on M9 about 50 um
-apart, which gives roughly 12 x 6 sites over the die, divided between VDD and
-VSS. The mesh reaches the M7 straps over the whole die, and those reach each
+the top's M9. The M8 and M9 mesh (1.6 um straps every 8 um on each layer)
+is fed at bump sites on M9 40 um apart for each rail, in a checkerboard of
+120 VDD and 112 VSS sites whose coordinates ``signoff/bumps.py`` writes. The mesh reaches the M7 straps over the whole die, and those reach each
 partition's M6 straps, which are the partition's supply pins.
 
 The static drop limit is 2% per rail from the bump to any cell, 1.5% in the
 top and 0.5% in the partitions. The top's share is analysed with each bump
 modelled as feed points across a 16 um pad, so the chip's bumps must land on
 these sites. The drop in the package and above the bumps is outside these
-2%. If the drop needs it, the bump pitch is tightened below 50 um, and the
-chip team is told the new sites.
+2%. The pitch was tightened from about 50 um to 40 um for the drop, and the
+chip team must place the bumps on these sites.
 
 Scan chain order
 ----------------

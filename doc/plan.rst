@@ -680,7 +680,9 @@ Each SRAM counts once, at its Liberty power. The macro's clock pin gives
 stands for the specification's 3 mW per SRAM. No fixed macro power is added
 on top of it. The top's feed points model each bump as points across a
 16 um pad at about 50 um pitch, and the pitch is tightened below 50 um if the
-drop needs it.
+drop needs it. It did: with the M8 and M9 straps every 8 um, run 17 dropped
+1.57% on VSS with bumps 50 um apart for each rail, 1.55% at 45 um and 1.39%
+at 40 um, so the bumps stand 40 um apart (``signoff/bumps.py``).
 
 Risks
 -----

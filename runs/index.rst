@@ -198,14 +198,14 @@ is that of the propagated tree with extracted parasitics.
      - top
      - 1,933 at synthesis
      - 575.3 x 328.3
-     - detailed route (2 DRC at the 37th pass)
-     - -65.4
-     - -496
-     - -25.4
-     - no overflow
-     - 2,379
+     - routed in a copy (64 passes, 1 DRC left); whole sign-off run: FAIL
+     - -10.1 (sign-off -161.5)
+     - -19.5
+     - -13.8 (sign-off -12.4 in func)
+     - 1 DRC
+     - 2,003
      - (not a target)
-     - top_final
+     - top_final, top_signoff_run14
    * - 15
      - partition
      - 3,378
@@ -218,6 +218,30 @@ is that of the propagated tree with extracted parasitics.
      - 3,296
      - 51.8%
      - channel_route
+   * - 16
+     - top
+     - 1,933 at synthesis
+     - 575.3 x 328.3
+     - routed (17 passes), levelled leaves
+     - +24.5
+     - 0
+     - -16.5
+     - 0 DRC
+     - (not read)
+     - (not a target)
+     - top_clock_levelling
+   * - 17
+     - top
+     - 1,933 at synthesis
+     - 575.3 x 328.3
+     - routed (41 passes), scan ports over the partitions, 8 um mesh
+     - -14.5
+     - -53.8
+     - -11.3
+     - 0 DRC
+     - see top_signoff
+     - (not a target)
+     - top_signoff
 
 Run 3 is the partition from which the top's abstract was written for run 5.
 Run 4 used the abstract of run 2, and had floating supply pins on the

@@ -3,12 +3,16 @@
 points for the static IR-drop analysis.
 
 The plan (Clocks and power) feeds the top's M8/M9 mesh at bump sites about
-50 um apart for each rail, and models each bump as points across a 16 um
-pad on the M9 strap under it. The M9 straps follow flow/scripts/top_pdn.tcl:
-1.6 um wide, 8 um pitch, the VSS strap 6 um from the core's left edge and
-the VDD strap 3.2 um to its right. VDD and VSS bumps form a checkerboard:
-each rail's bumps are 50 um apart in x and y, and the two rails' sites are
-offset by 25 um in both.
+50 um apart for each rail, tightened where the drop needs it, and models
+each bump as points across a 16 um pad on the M9 strap under it. At 50 um
+run 17 dropped 1.57% on VSS (limit 1.5%), at 45 um 1.52% (VDD) and 1.55%
+(VSS), at 40 um 1.39%, so the bumps stand 40 um apart for each rail.
+The M9 straps follow flow/scripts/top_pdn.tcl: 1.6 um wide, 8 um pitch,
+the VSS strap 6 um from the core's left edge and the VDD strap 3.2 um to
+its right. VDD and VSS bumps form a checkerboard:
+each rail's bumps are one pitch apart in x and y, on the rail's strap
+nearest that grid, and the two rails' sites are offset by half a pitch in
+both.
 
 Usage: python3 signoff/bumps.py [--pitch UM] > signoff/splitter_core.bumps.toml
 """
@@ -18,7 +22,7 @@ import argparse
 CORE_X0, CORE_Y0 = 1.08, 1.08
 CORE_X1, CORE_Y1 = 576.396, 329.40
 STRAP_OFFSET, STRAP_WIDTH, STRAP_SPACING, STRAP_PITCH = 6.0, 1.6, 1.6, 8.0
-BUMP_PITCH = 50.0
+BUMP_PITCH = 40.0
 PAD = 16.0
 POINTS_PER_PAD = 5
 
