@@ -234,12 +234,13 @@ is that of the propagated tree with extracted parasitics.
      - top
      - 1,933 at synthesis
      - 575.3 x 328.3
-     - routed (41 passes), scan ports over the partitions, 8 um mesh
-     - -14.5
-     - -53.8
-     - -11.3
+     - routed (41 passes), ECO stage; whole sign-off run: FAIL on slack,
+       clocks and IR (IR passes with bumps 40 um apart)
+     - -14.5 routed; -25.6 at sign-off
+     - -53.8 routed; -161.4 at sign-off
+     - -11.3 routed; +1.7 at sign-off
      - 0 DRC
-     - see top_signoff
+     - 2,063
      - (not a target)
      - top_signoff
 
@@ -267,6 +268,11 @@ rebuilt from the routed partition's views (run 6), with the partition
 clock pins levelled after the tree. Its row is the flow's final report,
 with propagated clocks and extracted parasitics, and its routed layout is
 ``top_route.png``.
+
+Runs 16 and 17 are built with the levelled register tree
+(``top_clock_levelling``); run 17 is the top whose whole sign-off run is
+recorded in ``top_signoff`` and ``runs/signoff.csv``, and its layout is
+``top_place.png`` (placed) and ``top_route.png`` (after the ECO stage).
 
 Row 11 ECO is a copy of run 11 after the scripted hold ECO, timed with
 each corner reading its own extracted parasitics and the SDC read after

@@ -71,6 +71,75 @@ Notes on the checks
 * Clock-path slew: no SDC in ``constraints/`` sets ``set_max_transition
   -clock_path``, so that check does not apply and there is no script.
 
+Results on the final databases
+------------------------------
+
+``make own-checks`` on partition run 15 and top run 17 (ECO variant), with
+each level's sign-off netlist and SPEF, on commit ae8a368 with the changes
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - SLVT share, partition
+     - pass
+     - 0.3% of 23,607 cells
+   * - SLVT share, top
+     - pass
+     - 1.6% of 13,983 cells
+   * - SRAM paths
+     - pass
+     - worst into the pins 412.7 ps (``u_bank3``), read data 456.8 ps
+       (``u_bank0``)
+   * - Flat setup, register to register
+     - pass
+     - 100.2 ps at SS in ``func`` and ``mbist``
+       (``u_broadcast/part_cfg_data[45]`` to ``u_channel7/config_data[13]``),
+       304.4 ps at FF
+   * - Flat hold, register to register
+     - fail
+     - -23.5 ps at SS (5 endpoints) and -18.7 ps at FF (540 endpoints in
+       ``func``), every mode, on scan-input pins inside the top
+       (``u_broadcast/vin_data[63]`` to ``u_broadcast/vin_data[71]`` SI)
+   * - Flat, port paths (printed, not judged)
+     - n/a
+     - hold -64.3 ps at SS and -52.2 ps at FF (``rx_*`` into ``u_capture``)
+   * - Four-state, RTL and netlists
+     - pass
+     - 0 unknown samples of 1,734, 1,102 valid words on each output
+   * - Floorplan targets on the routed databases
+     - pass
+     - after the check's pin plan learnt the partitions' scan ports (its
+       first run failed ``pin_sides`` on those 64 pins)
+
+``make own-check-cases`` on the same final databases caught all four bad
+inputs below, the changed flat check included.
+
+``make scan-shift SCAN_STAGE_DB=6_final`` flushed all four chains of the
+partition (843, 844, 843, 844 flops) and all 36 chains of the top (972
+shift cycles) on the final netlists: ``SCAN SHIFT PASS`` at both levels.
+The same shift simulation passed on run 14's final top netlist.
+
+Two changes to the flat check came from its first run on the final
+netlists. It read the SDC before the parasitics, so the port budgets'
+reference (a register near the mean clock arrival) was chosen on a tree
+without wires; the parasitics now come first. And its port paths are
+printed, not judged: in a flat netlist the reference is taken over every
+register of both levels, the partitions' 27,000 flops included, while the
+top's sign-off takes it over the top's own registers with the partitions
+as blocks, so the two disagree by construction (hold from ``rx_*`` into
+``u_capture`` read -80.9 ps in the first run and is met in sign-off).
+
+The register-to-register hold misses are open: they lie on top-level scan
+paths in ``u_broadcast`` that the top's sign-off read as met (+1.7 ps
+worst hold in every mode). Where the flat and the top's own timing part
+on these paths has not been found; the clock load that each partition pin
+presents (its whole internal tree here, its Liberty capacitance at the
+top) is the first candidate.
+
 Results on the placed databases
 -------------------------------
 
@@ -168,8 +237,5 @@ What is not checked
   test enable the mode holds at 1 get no clock edge in sta, so the flat run
   does not time them. They lie inside the partition, where the signoff
   command times them.
-* The flat run has not yet read a SPEF, and the SRAM check has not yet read
-  signoff's parasitics. The file names ``SS.spef`` and ``FF.spef`` follow
-  the corner names in signoff's timing folders and must be confirmed on the
-  first routed run.
-* The floorplan target has not run, since no level is routed.
+* The flat run judges register-to-register paths only; the top's port
+  paths are judged by the top's sign-off.

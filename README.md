@@ -10,64 +10,83 @@ the raster, parses configuration packets, runs a shared March C- BIST of all
 32 SRAMs, returns status and carries the DRAM controller's 288-bit bus across
 the die on its own clock. It is built in ASAP7 with OpenROAD-flow-scripts.
 
-![Top level after detailed placement, run 10: eight partitions (grey) around the spine, flops red, other cells blue](runs/top_place.png)
+![Top level after detailed placement, run 17: eight partitions (grey) around the spine, flops red, other cells blue](runs/top_place.png)
 
 ## Status
 
 The partition `output_channel` is signed off: a whole run of the `signoff`
-command on routed run 15 ended in SIGNOFF PASS (`runs/channel_route.rst`,
-figures in `runs/signoff.csv`). The top `splitter_core` is routed but not
-signed off: no whole sign-off run of the top has finished. Figures come from
-the runs named in the last column (`runs/index.rst`). Partition run 15 was
-built from commit 1e1eea2 and signed off on commit 20fbb9d; the bench
-figures are from that sign-off run. SRAM figures rest on the SRAM's
-typical-only view with 10% derate, and top figures on the partition's timing
-views, so both are estimates.
+command on routed run 15 ended in SIGNOFF PASS, first on commit 20fbb9d and
+again on commit 98bfade after the SRAM collar's assertion change
+(`runs/channel_route.rst`). The top `splitter_core` is routed to GDS (run
+17 and its ECO stage) and not signed off: its whole sign-off run on commit
+d47ac7c ended in SIGNOFF FAIL on three checks, slack, clocks and IR
+(`runs/top_signoff.rst`); the IR miss is gone with the bump pitch of
+commit ae8a368, and the two others stand in `signoff/pending`. Figures are
+in `runs/signoff.csv` and come from the runs named in the last column
+(`runs/index.rst`). SRAM figures rest on the SRAM's typical-only view with
+10% derate, and top figures on the partition's timing views, so both are
+estimates.
+
+RTL freeze: the RTL is frozen at commit 0eb002b, and the outlines that
+follow from it are derived in `doc/plan.rst` (section Outlines at RTL
+freeze): partition core 131.652 x 131.76 um (51.8% routed against 52%),
+die 577.476 x 330.48 um with 10.04 um channels. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Pixel clock 841.7 ps, SS with 5% OCV and 3% setup uncertainty, hold also at FF, every mode | partition: setup +62.1 ps, hold +3.8 ps, extracted, all modes and corners | partition run 15, sign-off |
-| | top: +17.3 ps at detailed placement (flow SDC, ideal clocks); routed run 11 -12.3 ps setup and -14.7 ps hold before the sts_ready fix and the ECO stage | top runs 14 and 11 (`top_final`, `top_clock_route`) |
-| One pixel per cycle on every output | 1.000 pixels per active input pixel, lowest of the eight outputs | bench `workload` |
+| Pixel clock 841.7 ps, SS with 5% OCV and 3% setup uncertainty, hold also at FF, every mode | partition: setup +62.1 ps, hold +3.8 ps, all modes and corners | partition run 15, sign-off |
+| | top: setup -25.6 ps at SS in func and mbist (`sts_ready` into `u_status`, 13 endpoints; every other path meets), hold +1.7 ps | top run 17 (ECO variant), sign-off |
+| One pixel per cycle on every output | 1.000 pixels per active input pixel, lowest of the eight outputs | bench `workload`, both sign-off runs |
 | Latency at most one line plus 28 cycles, identical on every output and mode | 26 cycles beyond the line on every output, format and run; spread 0 | every latency run of the bench |
 | BIST of all 32 SRAMs in under 3,000 cycles, report on the status stream | 2,597 cycles from `mbist_en` to the first report word (bounds the BIST time, 2,584); reports checked with one and with 32 corrupted bits | bench `bist_rerun`, `bist_fault` |
 | Functional SRAM paths at least 40 ps of setup slack | into the pins +412.7 ps, read data +456.8 ps | partition run 15, final report |
 | Partition utilization 52% | 51.8% routed | partition run 15, sign-off |
 | Channels at most 12 um | 10.04 um | top floorplan check |
-| SLVT at most 25% of cells | partition 74 cells (0.31%); top 0 at placement | partition run 13 record; own check `check-slvt` |
-| Static IR drop 0.5% in the partition, 1.5% in the top | partition 0.302%; top not measured | partition run 15, sign-off |
-| Four scan chains per level within 10% | partition 843/844/843/844 flops; top 476 to 478 with lockup latches | `scan_report.tcl` on placed databases |
-| Layers: partition M1 to M6; top signals to M7, M8/M9 power | partition routed on M2 to M6 with 0 DRC; top routed with M7 left free | partition run 15, top run 11 |
+| SLVT at most 25% of cells | partition 0.3% of 23,607 cells; top 1.6% of 13,983 | own check `check-slvt` on the final databases (partition run 15, top run 17) |
+| Static IR drop 0.5% in the partition, 1.5% in the top | partition 0.302%; top 1.39% with bumps 40 um apart (1.57% on VSS at 50 um in the whole run) | partition run 15, top run 17 (`--only ir`) |
+| Four scan chains per level within 10% | partition 843/844/843/844 flops; top 482 to 484 with lockup latches; every chain of both levels flushed on the final netlists | `scan_report.tcl`, `make scan-shift SCAN_STAGE_DB=6_final` |
+| Port registers near the mean clock arrival | top port skew 19.1 ps (limit 42.1 ps); partition 31.1 ps | top run 17 and partition run 15, sign-off |
+| Layers: partition M1 to M6; top signals to M7, M8/M9 power | partition routed on M2 to M6; top signals on M2 to M7 (343 um on M7), 0 DRC at both levels | sign-off runs |
 | Partition about 23,000 cells | 21,969 synthesized, 23,607 placed with tree and hold buffers (taps not counted), `COEF_WIDTH` 14 | partition run 15, sign-off |
 
 Closed: the specification and review table, the reference model, the RTL
-of both levels, the top-level bench (12 runs) and a partition-level bench
+(frozen), the top-level bench (12 runs) and a partition-level bench
 (6 runs), coverage (100% at the partition, 99.5% of lines and 98.9% of
-branches at the top), mutants (27 of 30 and 17 of 20 at the partition; 28
-of 30 at the top), constraints in func, mbist and shift at both levels, the
-flow of both levels to GDS, scan stitching and its shift simulation on
-placed netlists, and the partition's sign-off.
+branches at the top, measured in CI), mutants (27 of 30 and 17 of 20 at the
+partition; 90% of control mutants at the top), constraints in func, mbist
+and shift at both levels, the flow of both levels to GDS with the top's
+ECO stage, scan stitching and the shift simulation on the final netlists,
+the partition's sign-off, and a whole sign-off run of the top with every
+miss listed.
 
 Open:
 
-- The top is not signed off. Its last build (run 14, with the restructured
-  `sts_ready` path and the signed-off partition's views) reached +17.3 ps
-  at placement and -65.4 ps at global route, and was stopped in detailed
-  routing (2 violations left at its 37th pass). The hold ECO stage
-  (`make top-eco`) cleared every hold miss on a copy of run 11 but has not
-  run on run 14. At global route, `sts_ready` into `u_status` missed hold
-  because the tree put a long-wire buffer ahead of that clock leaf (82 ps
-  late at FF). No whole sign-off run of the top has finished, so its static
-  IR drop with the bump feed points is not measured either.
-- Flat timing across both levels (`make check-flat-timing`), the four-state
-  simulation and the scan shift simulation have run on placed netlists
-  only, not on the final ones; flat hold at FF was -13.0 ps at the SRAM
-  pins on the placed databases, before the partition's hold repair.
+- Top setup, `sts_ready` into `u_status`: -25.6 ps at SS in func and mbist
+  (`signoff/pending`, with the four attempts behind it). The remaining fix
+  is a registered stage at the port, which changes the RTL.
+- Top register clock-pin slew: 93.0 ps at TT on 26 pins (limit 60 ps) in
+  run 17's sign-off (`signoff/pending`). A trial ECO that buffered the two
+  groups at their centre left hold at -8.0 ps after one round and is not
+  in the flow; the tree's long-wire limit (80 um) is the place to fix it.
+- Flat timing (own check, `check-flat-timing`): register-to-register hold
+  fails by 18.7 ps at FF and 23.5 ps at SS on scan paths inside the top's
+  broadcast registers, which the top's sign-off reads as met
+  (`runs/own_checks.rst`); the cause is not found.
+- The top's whole sign-off run used bumps 50 um apart; the IR check with
+  the committed 40 um pitch passed on the same database, alone
+  (`--only ir`), not in a whole run.
+- Run 17's grid stacks have pdngen's default V6 cut pitch, respaced by the
+  ECO stage; a build from the committed scripts gets the 78 nm pitch at
+  the source, and no top was built that way to the end.
 - The BIST select's own transition is timed in no mode; the design holds
   every SRAM disabled for 16 cycles after each change instead (assertion in
   the collar, tested by the partition bench).
-- Hold at the partition's SRAM inputs is the smallest margin, 3.8 ps at FF.
-- RTL freeze is not declared.
+- Hold at the partition's SRAM inputs is the smallest margin, 3.8 ps at FF;
+  the top's hold margin is 1.7 ps.
+- The own checks on the final databases (`runs/own_checks.rst`): SLVT
+  share, SRAM path slack, four-state simulation, routed floorplan targets
+  and the scan shift of every chain pass; flat timing fails as above.
 
 ## Documents
 
