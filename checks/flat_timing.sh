@@ -40,7 +40,12 @@ failed=0
 for session in "${sessions[@]}"; do
   read -r mode corner <<< "$session"
   log=$out/$mode.$corner.log
-  grep -E '^(PASS|FAIL|ERROR|linked|constraints|parasitics|no parasitics) ' "$log"
+  grep -E '^(NOTE|PASS|FAIL|ERROR|linked|constraints|parasitics|no parasitics) ' "$log"
+  unread=$(grep -cE 'Warning 16(48|50): .*not found' "$log")
+  if (( unread > 0 )); then
+    echo "FAIL $mode $corner: $unread SPEF names match no net or instance, so their parasitics were not read (log $log)"
+    failed=1
+  fi
   if ! tail -n 1 "$log" | grep -q "^CHECK PASS flat_timing $mode $corner$"; then
     echo "FAIL session $mode $corner did not pass (log $log)"
     failed=1

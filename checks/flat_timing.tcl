@@ -57,6 +57,13 @@ foreach library $libraries {
 }
 
 # NETLISTS
+# The layout's netlists name flat instances with '/' inside
+# (u_status/_2716_), which the Verilog reader keeps escaped under sta's
+# own '/' divider; the SPEF reader converts its '|' divider and escapes
+# the same way. Setting sta's divider to the SPEF's left 13,338 of the
+# top's 14,931 nets without parasitics, with a warning each. Every SPEF
+# name must match: flat_timing.sh fails a session whose log has a net or
+# instance that the SPEF reader could not find.
 # The partition's netlist is the definition of all eight instances.
 foreach netlist [list $channel_netlist $top_netlist] {
   if { [catch { read_verilog $netlist } message] } {
@@ -78,8 +85,6 @@ puts "linked splitter_core: $top_netlist, with $channel_netlist for [join $chann
 
 # PARASITICS
 if { $top_spef != "" } {
-  # The SPEF's own hierarchy divider is used for its names.
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $top_spef] 1]
   if { [catch { read_spef $top_spef } message] } {
     fail "reading $top_spef: $message"
   }

@@ -96,17 +96,17 @@ below.
        (``u_bank0``)
    * - Flat setup, register to register
      - pass
-     - 100.2 ps at SS in ``func`` and ``mbist``
-       (``u_broadcast/part_cfg_data[45]`` to ``u_channel7/config_data[13]``),
-       304.4 ps at FF
+     - 19.2 ps at SS in ``func`` and ``mbist`` (inside ``u_parser``),
+       299.6 ps at FF; 4,003 ps in ``shift``
    * - Flat hold, register to register
-     - fail
-     - -23.5 ps at SS (5 endpoints) and -18.7 ps at FF (540 endpoints in
-       ``func``), every mode, on scan-input pins inside the top
-       (``u_broadcast/vin_data[63]`` to ``u_broadcast/vin_data[71]`` SI)
+     - pass
+     - 3.8 ps at FF in every mode (``u_channel0`` SRAM write data, as in the
+       partition's sign-off), 17.5 ps at SS
    * - Flat, port paths (printed, not judged)
      - n/a
-     - hold -64.3 ps at SS and -52.2 ps at FF (``rx_*`` into ``u_capture``)
+     - setup +3.5 ps at SS (``sts_ready``), hold -17.7 ps at SS
+       (``scan_in[2]`` into ``u_broadcast``) and -10.6 ps at FF
+       (``rx_data[12]`` into ``u_capture``)
    * - Four-state, RTL and netlists
      - pass
      - 0 unknown samples of 1,734, 1,102 valid words on each output
@@ -123,22 +123,26 @@ partition (843, 844, 843, 844 flops) and all 36 chains of the top (972
 shift cycles) on the final netlists: ``SCAN SHIFT PASS`` at both levels.
 The same shift simulation passed on run 14's final top netlist.
 
-Two changes to the flat check came from its first run on the final
-netlists. It read the SDC before the parasitics, so the port budgets'
-reference (a register near the mean clock arrival) was chosen on a tree
-without wires; the parasitics now come first. And its port paths are
-printed, not judged: in a flat netlist the reference is taken over every
-register of both levels, the partitions' 27,000 flops included, while the
-top's sign-off takes it over the top's own registers with the partitions
-as blocks, so the two disagree by construction (hold from ``rx_*`` into
-``u_capture`` read -80.9 ps in the first run and is met in sign-off).
+Three changes to the flat check came from its first runs on the final
+netlists:
 
-The register-to-register hold misses are open: they lie on top-level scan
-paths in ``u_broadcast`` that the top's sign-off read as met (+1.7 ps
-worst hold in every mode). Where the flat and the top's own timing part
-on these paths has not been found; the clock load that each partition pin
-presents (its whole internal tree here, its Liberty capacitance at the
-top) is the first candidate.
+* It set sta's hierarchy divider to the SPEF's ``|``, which made 13,338
+  of the top's 14,931 SPEF nets (and most of the partitions') match no
+  net, each with a warning, so most nets had no parasitics. The first run
+  on the final netlists read hold misses of up to -18.7 ps inside the top
+  from that. The divider is now sta's own, every name matches, and a
+  session whose log has such a warning fails (shown with the partition's
+  SPEF given as the top's: 113,709 names unread in each session, ``CHECK
+  FAIL``).
+* It read the SDC before the parasitics, so the port budgets' reference
+  (a register near the mean clock arrival) was chosen on a tree without
+  wires; the parasitics now come first.
+* Its port paths are printed, not judged: in a flat netlist the reference
+  is taken over every register of both levels, the partitions' 27,000
+  flops included, while the top's sign-off takes it over the top's own
+  registers with the partitions as blocks, so the two disagree by
+  construction (``sts_ready`` setup reads +3.5 ps here and -25.6 ps in the
+  top's sign-off; ``scan_in[2]`` hold -17.7 ps here and met there).
 
 Results on the placed databases
 -------------------------------

@@ -69,10 +69,10 @@ Open:
   run 17's sign-off (`signoff/pending`). A trial ECO that buffered the two
   groups at their centre left hold at -8.0 ps after one round and is not
   in the flow; the tree's long-wire limit (80 um) is the place to fix it.
-- Flat timing (own check, `check-flat-timing`): register-to-register hold
-  fails by 18.7 ps at FF and 23.5 ps at SS on scan paths inside the top's
-  broadcast registers, which the top's sign-off reads as met
-  (`runs/own_checks.rst`); the cause is not found.
+- Flat timing (own check) judges register-to-register paths only and
+  passes (setup 19.2 ps, hold 3.8 ps); its port paths use a different
+  mean-arrival reference than the top's sign-off and are printed, not
+  judged (`runs/own_checks.rst`).
 - The top's whole sign-off run used bumps 50 um apart; the IR check with
   the committed 40 um pitch passed on the same database, alone
   (`--only ir`), not in a whole run.
@@ -84,9 +84,9 @@ Open:
   the collar, tested by the partition bench).
 - Hold at the partition's SRAM inputs is the smallest margin, 3.8 ps at FF;
   the top's hold margin is 1.7 ps.
-- The own checks on the final databases (`runs/own_checks.rst`): SLVT
-  share, SRAM path slack, four-state simulation, routed floorplan targets
-  and the scan shift of every chain pass; flat timing fails as above.
+- The own checks on the final databases all pass (`runs/own_checks.rst`):
+  SLVT share, SRAM path slack, flat timing, four-state simulation, routed
+  floorplan targets, and the scan shift of every chain of both levels.
 
 ## Documents
 
