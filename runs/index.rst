@@ -234,13 +234,13 @@ is that of the propagated tree with extracted parasitics.
      - top
      - 1,933 at synthesis
      - 575.3 x 328.3
-     - routed (41 passes), ECO stage; whole sign-off run: FAIL on slack,
-       clocks and IR (IR passes with bumps 40 um apart)
-     - -14.5 routed; -25.6 at sign-off
-     - -53.8 routed; -161.4 at sign-off
-     - -11.3 routed; +1.7 at sign-off
+     - routed (41 passes), two-round ECO stage; whole sign-off run: OPEN
+       (slack and clock slew listed in signoff/pending)
+     - -14.5 routed; -25.4 at sign-off
+     - -53.8 routed; -153.5 at sign-off
+     - -11.3 routed; +9.2 at sign-off
      - 0 DRC
-     - 2,063
+     - 2,072
      - (not a target)
      - top_signoff
 

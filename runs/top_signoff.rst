@@ -112,23 +112,75 @@ The bumps now stand 40 um apart (``signoff/bumps.py``). On run 14, with
 M8 and M9 every 25 um, the drop was 2.4% and 2.8% and barely moved with
 the bump pitch; with the straps every 8 um it follows the bumps.
 
+ECO stage in two rounds, and the second whole sign-off run
+----------------------------------------------------------
+
+The ECO stage now runs twice (``make top-eco``). The first round (variant
+``eco1``; the trial variant ``eco3``) respaces the V6 vias, puts a BUFx24
+at the centre of every group of register clock pins whose slowest sink
+exceeds 55 ps at the slow corner, and repairs slew, hold and setup; the
+second round (variant ``eco``; the trial variant ``eco4``, taken from
+``eco3``) repairs on the first round's extracted parasitics, since the
+first round's hold repair saw the new clock nets without any::
+
+    round 1: ECO clock slew: max_length7129/Y drives 14 register clock pins at up to 94.8 ps; buffer at 254.4 166.0
+    round 1: ECO clock slew: clkbuf_leaf_5_bus_clk/Y drives 22 register clock pins at up to 73.4 ps; buffer at 148.4 172.9
+    round 1: ECO clock buffers: 5
+    round 1: ECO after slow setup: worst -25.7 ps, total -162.2 ps over 13 endpoints
+    round 1: ECO after fast hold: worst -8.0 ps, total -49.6 ps over 11 endpoints
+    round 2: ECO cells: 59 added, 1 resized or moved, 103 nets touched, 44 wires destroyed
+    round 2: ECO after slow setup: worst -26.0 ps, total -160.8 ps over 13 endpoints
+    round 2: ECO after fast hold: worst 10.4 ps, total 0.0 ps over 0 endpoints
+
+The whole sign-off run on the second round's database (``signoff run
+signoff/splitter_core.toml -j 7 --record -D
+top_results=build/flow/splitter_core/results/asap7/splitter_core/eco4``,
+configuration of commit b6f3c41 with ``signoff/pending``, bumps 40 um
+apart) ended in SIGNOFF OPEN: 27 checks passed, and slack and clocks
+failed on items that ``signoff/pending`` lists. Its figures replace the
+first run's in ``runs/signoff.csv``: setup -25.4 ps, hold +9.2 ps, IR
+1.39%, clock-pin slew 67.1 ps, port skew 22.4 ps, power 242.0 mW, cell
+area 2,072 um2 in 14,081 placed cells. After the run the variants were
+renamed to the flow's names: ``eco4`` is now ``eco``, ``eco3`` is
+``eco1``, and the one-round variant of the first run is
+``eco_one_round``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - open: setup -25.4 ps at SS in func and mbist (``sts_ready`` into
+       ``u_status``, 13 endpoints); every other path meets
+   * - clocks
+     - open: clock-pin slew 67.1 ps at TT on 3 pins (was 93.0 ps on 26);
+       port skew passes
+   * - ir
+     - passes at both rails
+   * - electrical, routing, lvs, gatesim, crossings, exceptions, sdc,
+       constrained, power, mutants, coverage, bench, equiv, rtl
+     - pass
+   * - drc
+     - passes (0 markers beyond the rules that stock blocks break, in the
+       395 windows that the deck ran on)
+
 What is left
 ------------
 
-* ``sts_ready`` setup (-25.6 ps): listed in ``signoff/pending`` with what
+* ``sts_ready`` setup (-25.4 ps): listed in ``signoff/pending`` with what
   was tried. The capturing registers' clock came 88 ps before the mean
   arrival of the port budget's reference at the slow corner in the flow's
   report; a trial ECO that gave early clock groups delay buffers (22
-  buffers, variant ``eco2``) read -33.7 ps and -6.0 ps of hold, and was not
-  kept.
-* Clock-pin slew (93.0 ps at TT on 26 pins): a trial ECO (variant
-  ``eco3``) put a BUFx24 at the centre of each group of registers whose
-  clock pins exceeded 55 ps at the slow corner (5 groups, among them the
-  14 ``u_parser`` registers on the long-wire buffer ``max_length7129`` at
-  94.8 ps and 22 ``bus_clk`` registers at 73.4 ps). After one round it
-  read -25.7 ps of setup and -8.0 ps of hold over 11 endpoints, so it is
-  not in the flow and had no sign-off run. The tree's own long-wire limit
-  (``TOP_CLOCK_WIRE_UM``, 80 um) is the place for the fix.
-* Both trials ran the ECO stage on run 17's routed database in variants of
-  their own; the signed-off variant ``eco`` is that of ``top_eco.tcl`` as
-  committed.
+  buffers, variant ``eco2``) read -33.7 ps of setup and -6.0 ps of hold,
+  and was not kept.
+* Clock-pin slew (67.1 ps at TT on 3 pins): the first ECO round's centre
+  buffers took it from 93.0 ps on 26 pins; the three left are not yet
+  traced to their group. The tree's own long-wire limit
+  (``TOP_CLOCK_WIRE_UM``, 80 um) and its clustering are the place for the
+  rest.
+* The trials and the two rounds ran the ECO stage on run 17's routed
+  database in variants of their own. The signed-off variant ``eco`` came
+  from the first round's variant (then ``eco3``) through the second round,
+  as ``make top-eco`` now runs them; ``top_eco.tcl`` and the ``top-eco``
+  target are those of the commit that records this run.

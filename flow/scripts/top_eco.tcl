@@ -78,7 +78,56 @@ global_route -start_incremental
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-# Slew and capacitance first: routed, run 14's long bus wires between the
+# CLOCK SLEW
+# First round only (ECO_CLOCK_SLEW set). Routed, run 17 read up to 93 ps
+# of slew at the typical corner on 26 of the top's register clock pins
+# (limit 60 ps): a long-wire buffer of the tree (BUFx12f) drove a group of
+# 15 registers spread over 45 x 29 um. With each corner's extracted
+# parasitics, every driver of register clock pins whose slowest sink slew
+# exceeds ECO_CLOCK_SLEW ps gets one BUFx24 at the centre of its registers,
+# which then drives them over short wires. The hold repair of the same
+# round sees the new clock nets without parasitics, so a second round,
+# without this section, repairs hold on the rerouted database. (Levelling
+# early groups with delay buffers here instead, in a trial on run 17, left
+# setup 7 ps worse and is not used.)
+if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
+  set clock_buffers 0
+  set clock_drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property [get_cells -of_objects $pin] ref_name] eq "output_channel" } {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] == 1 } {
+      dict lappend clock_drivers [get_full_name $driver] $pin
+    }
+  }
+  dict for {driver pins} $clock_drivers {
+    set worst 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+    if { $worst <= $::env(ECO_CLOCK_SLEW) } {
+      continue
+    }
+    set count [llength $pins]
+    set location [list [ord::dbu_to_microns [expr { round($sum_x / $count) }]] \
+      [ord::dbu_to_microns [expr { round($sum_y / $count) }]]]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location $location -buffer_name eco_clock_buffer -net_name eco_clock_net
+    incr clock_buffers
+    puts [format "ECO clock slew: %s drives %d register clock pins at up to %.1f ps; buffer at %.1f %.1f" \
+      $driver $count $worst {*}$location]
+  }
+  puts "ECO clock buffers: $clock_buffers"
+}
+
+# Then slew and capacitance: routed, run 14's long bus wires between the
 # stations' repeaters (BUFx3) read up to 450 ps of slew at the slow corner,
 # over the SDC's 320 ps, which the router's estimate had not shown.
 repair_design_helper

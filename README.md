@@ -18,11 +18,11 @@ The partition `output_channel` is signed off: a whole run of the `signoff`
 command on routed run 15 ended in SIGNOFF PASS, first on commit 20fbb9d and
 again on commit 98bfade after the SRAM collar's assertion change
 (`runs/channel_route.rst`). The top `splitter_core` is routed to GDS (run
-17 and its ECO stage) and not signed off: its whole sign-off run on commit
-d47ac7c ended in SIGNOFF FAIL on three checks, slack, clocks and IR
-(`runs/top_signoff.rst`); the IR miss is gone with the bump pitch of
-commit ae8a368, and the two others stand in `signoff/pending`. Figures are
-in `runs/signoff.csv` and come from the runs named in the last column
+17 with its two-round ECO stage) and not signed off: its whole sign-off run
+on commit b6f3c41 ended in SIGNOFF OPEN, with 27 checks passed and two
+open, slack (`sts_ready`, -25.4 ps) and clock-pin slew (3 pins), both in
+`signoff/pending` (`runs/top_signoff.rst`). Figures are in
+`runs/signoff.csv` and come from the runs named in the last column
 (`runs/index.rst`). SRAM figures rest on the SRAM's typical-only view with
 10% derate, and top figures on the partition's timing views, so both are
 estimates.
@@ -36,18 +36,18 @@ reason from a report, a review or a failing test.
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Pixel clock 841.7 ps, SS with 5% OCV and 3% setup uncertainty, hold also at FF, every mode | partition: setup +62.1 ps, hold +3.8 ps, all modes and corners | partition run 15, sign-off |
-| | top: setup -25.6 ps at SS in func and mbist (`sts_ready` into `u_status`, 13 endpoints; every other path meets), hold +1.7 ps | top run 17 (ECO variant), sign-off |
+| | top: setup -25.4 ps at SS in func and mbist (`sts_ready` into `u_status`, 13 endpoints; every other path meets), hold +9.2 ps | top run 17 (ECO stage), sign-off |
 | One pixel per cycle on every output | 1.000 pixels per active input pixel, lowest of the eight outputs | bench `workload`, both sign-off runs |
 | Latency at most one line plus 28 cycles, identical on every output and mode | 26 cycles beyond the line on every output, format and run; spread 0 | every latency run of the bench |
 | BIST of all 32 SRAMs in under 3,000 cycles, report on the status stream | 2,597 cycles from `mbist_en` to the first report word (bounds the BIST time, 2,584); reports checked with one and with 32 corrupted bits | bench `bist_rerun`, `bist_fault` |
 | Functional SRAM paths at least 40 ps of setup slack | into the pins +412.7 ps, read data +456.8 ps | partition run 15, final report |
 | Partition utilization 52% | 51.8% routed | partition run 15, sign-off |
 | Channels at most 12 um | 10.04 um | top floorplan check |
-| SLVT at most 25% of cells | partition 0.3% of 23,607 cells; top 1.6% of 13,983 | own check `check-slvt` on the final databases (partition run 15, top run 17) |
-| Static IR drop 0.5% in the partition, 1.5% in the top | partition 0.302%; top 1.39% with bumps 40 um apart (1.57% on VSS at 50 um in the whole run) | partition run 15, top run 17 (`--only ir`) |
+| SLVT at most 25% of cells | partition 0.3% of 23,607 cells; top 1.6% of 14,081 | own check `check-slvt` on the final databases (partition run 15, top run 17) |
+| Static IR drop 0.5% in the partition, 1.5% in the top | partition 0.302%; top 1.39% with bumps 40 um apart (1.57% on VSS at 50 um) | partition run 15, top run 17, sign-off |
 | Four scan chains per level within 10% | partition 843/844/843/844 flops; top 482 to 484 with lockup latches; every chain of both levels flushed on the final netlists | `scan_report.tcl`, `make scan-shift SCAN_STAGE_DB=6_final` |
-| Port registers near the mean clock arrival | top port skew 19.1 ps (limit 42.1 ps); partition 31.1 ps | top run 17 and partition run 15, sign-off |
-| Layers: partition M1 to M6; top signals to M7, M8/M9 power | partition routed on M2 to M6; top signals on M2 to M7 (343 um on M7), 0 DRC at both levels | sign-off runs |
+| Port registers near the mean clock arrival | top port skew 22.4 ps (limit 42.1 ps); partition 31.1 ps | top run 17 and partition run 15, sign-off |
+| Layers: partition M1 to M6; top signals to M7, M8/M9 power | partition routed on M2 to M6; top signals on M2 to M7 (344 um on M7), 0 DRC at both levels | sign-off runs |
 | Partition about 23,000 cells | 21,969 synthesized, 23,607 placed with tree and hold buffers (taps not counted), `COEF_WIDTH` 14 | partition run 15, sign-off |
 
 Closed: the specification and review table, the reference model, the RTL
@@ -62,30 +62,27 @@ miss listed.
 
 Open:
 
-- Top setup, `sts_ready` into `u_status`: -25.6 ps at SS in func and mbist
-  (`signoff/pending`, with the four attempts behind it). The remaining fix
-  is a registered stage at the port, which changes the RTL.
-- Top register clock-pin slew: 93.0 ps at TT on 26 pins (limit 60 ps) in
-  run 17's sign-off (`signoff/pending`). A trial ECO that buffered the two
-  groups at their centre left hold at -8.0 ps after one round and is not
-  in the flow; the tree's long-wire limit (80 um) is the place to fix it.
-- Flat timing (own check) judges register-to-register paths only and
-  passes (setup 19.2 ps, hold 3.8 ps); its port paths use a different
-  mean-arrival reference than the top's sign-off and are printed, not
-  judged (`runs/own_checks.rst`).
-- The top's whole sign-off run used bumps 50 um apart; the IR check with
-  the committed 40 um pitch passed on the same database, alone
-  (`--only ir`), not in a whole run.
+- Top setup, `sts_ready` into `u_status`: -25.4 ps at SS in func and mbist,
+  13 endpoints (`signoff/pending`, with the four attempts behind it). The
+  remaining fix is a registered stage at the port, which changes the RTL.
+- Top register clock-pin slew: 67.1 ps at TT on 3 pins (limit 60 ps),
+  after the ECO stage's centre buffers took it from 93.0 ps on 26 pins
+  (`signoff/pending`). The tree's long-wire limit and clustering are where
+  the rest belongs.
 - Run 17's grid stacks have pdngen's default V6 cut pitch, respaced by the
   ECO stage; a build from the committed scripts gets the 78 nm pitch at
   the source, and no top was built that way to the end.
 - The BIST select's own transition is timed in no mode; the design holds
   every SRAM disabled for 16 cycles after each change instead (assertion in
   the collar, tested by the partition bench).
-- Hold at the partition's SRAM inputs is the smallest margin, 3.8 ps at FF;
-  the top's hold margin is 1.7 ps.
-- The own checks on the final databases all pass (`runs/own_checks.rst`):
-  SLVT share, SRAM path slack, flat timing, four-state simulation, routed
+- Hold at the partition's SRAM inputs is the smallest margin, 3.8 ps at FF
+  (also in flat timing).
+- Flat timing (own check) judges register-to-register paths (setup
+  17.9 ps, hold 3.8 ps at worst); its port
+  paths use a mean-arrival reference over both levels, unlike the top's
+  sign-off, and are printed, not judged (`runs/own_checks.rst`).
+- The own checks on the final databases (`runs/own_checks.rst`): SLVT
+  share, SRAM path slack, flat timing, four-state simulation, routed
   floorplan targets, and the scan shift of every chain of both levels.
 
 ## Documents
