@@ -15,15 +15,17 @@ The behaviour at the ports is specified in the interface specification
 budgets in the plan (*Plan of the down-converting core*). These notes cover
 what the chip needs to place and connect the core.
 
-At the time of writing no level has been routed and the scan chains are not
-stitched. None of the views below exists yet, and the chain list, the pin
-coordinates and the bump sites are still plans.
+Both levels are routed with their scan chains stitched: the partition is
+signed off (run 15), and the top (run 17 after its ECO stage) has two items
+open, listed in ``signoff/pending`` and in the README. The views below are
+those of these runs.
 
 Hand-off views
 --------------
 
-The Makefile is to build every view from the routed databases under build/,
-and none is kept in the repository.
+``make handoff`` gathers every view from the routed databases and the
+sign-off runs under ``build/`` into ``build/handoff``, and none is kept in
+the repository.
 
 .. list-table::
    :header-rows: 1
