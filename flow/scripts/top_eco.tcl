@@ -82,15 +82,45 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 # First round only (ECO_CLOCK_SLEW set). Routed, run 17 read up to 93 ps
 # of slew at the typical corner on 26 of the top's register clock pins
 # (limit 60 ps): a long-wire buffer of the tree (BUFx12f) drove a group of
-# 15 registers spread over 45 x 29 um. With each corner's extracted
-# parasitics, every driver of register clock pins whose slowest sink slew
-# exceeds ECO_CLOCK_SLEW ps gets one BUFx24 at the centre of its registers,
-# which then drives them over short wires. The hold repair of the same
-# round sees the new clock nets without parasitics, so a second round,
-# without this section, repairs hold on the rerouted database. (Levelling
-# early groups with delay buffers here instead, in a trial on run 17, left
-# setup 7 ps worse and is not used.)
+# 15 registers spread over 45 x 29 um. Leaf clock nets are routed on the
+# signal layers from M2 up, so their wires are short only where the group
+# is. With each corner's extracted parasitics, every driver of register
+# clock pins whose slowest sink slew exceeds ECO_CLOCK_SLEW ps has its
+# registers split in halves across the longer side until each part spans
+# at most ECO_CLOCK_SPAN um (width plus height), and each part gets one
+# BUFx24 at its centre. (Run 17 gave one buffer to a group of 22 that
+# spanned 45 um, and still read 67 ps at its two far registers.) The hold
+# repair of the same round sees the new clock nets without parasitics, so
+# a second round, without this section, repairs hold on the rerouted
+# database.
+proc pin_centre { pin } {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+proc split_by_span { pins span } {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_centre $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $width + $height <= $span || [llength $pins] < 2 } {
+    return [list $pins]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set sorted [lsort -real -index 1 [lmap pin $pins { list $pin [lindex [pin_centre $pin] $axis] }]]
+  set half [expr { [llength $sorted] / 2 }]
+  set low [lmap item [lrange $sorted 0 [expr { $half - 1 }]] { lindex $item 0 }]
+  set high [lmap item [lrange $sorted $half end] { lindex $item 0 }]
+  return [concat [split_by_span $low $span] [split_by_span $high $span]]
+}
+
 if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
+  set clock_span [ord::microns_to_dbu $::env(ECO_CLOCK_SPAN)]
   set clock_buffers 0
   set clock_drivers [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -104,25 +134,30 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
   }
   dict for {driver pins} $clock_drivers {
     set worst 0.0
-    set sum_x 0.0
-    set sum_y 0.0
     foreach pin $pins {
       set worst [expr { max($worst, [get_property $pin slew_max]) }]
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
-      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
     }
     if { $worst <= $::env(ECO_CLOCK_SLEW) } {
       continue
     }
-    set count [llength $pins]
-    set location [list [ord::dbu_to_microns [expr { round($sum_x / $count) }]] \
-      [ord::dbu_to_microns [expr { round($sum_y / $count) }]]]
-    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location $location -buffer_name eco_clock_buffer -net_name eco_clock_net
-    incr clock_buffers
-    puts [format "ECO clock slew: %s drives %d register clock pins at up to %.1f ps; buffer at %.1f %.1f" \
-      $driver $count $worst {*}$location]
+    set net [get_nets -of_objects [lindex $pins 0]]
+    foreach part [split_by_span $pins $clock_span] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $part {
+        lassign [pin_centre $pin] x y
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+      set count [llength $part]
+      set location [list [ord::dbu_to_microns [expr { round($sum_x / $count) }]] \
+        [ord::dbu_to_microns [expr { round($sum_y / $count) }]]]
+      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $net -load_pins $part \
+        -location $location -buffer_name eco_clock_buffer -net_name eco_clock_net
+      incr clock_buffers
+      puts [format "ECO clock slew: %s drives %d register clock pins at up to %.1f ps; %d of them get a buffer at %.1f %.1f" \
+        $driver [llength $pins] $worst $count {*}$location]
+    }
   }
   puts "ECO clock buffers: $clock_buffers"
 }
@@ -158,6 +193,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Legalizing can move a clock buffer away from its registers where the rows
+# are full, which lengthens their wires again.
+foreach inst [$block getInsts] {
+  if { ![string match eco_clock_buffer* [$inst getName]] } {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    incr loads
+  }
+  lassign [$inst getLocation] x y
+  set offset [expr { abs($x - $sum_x / $loads) + abs($y - $sum_y / $loads) }]
+  puts [format "ECO clock buffer %s: %d loads, %.1f um from their centre" [$inst getName] $loads [ord::dbu_to_microns [expr { round($offset) }]]]
+}
 
 # WIRES OF TOUCHED NETS
 set touched [dict create]

@@ -157,13 +157,19 @@ module status_stream (
       entry[write_pointer] <= push_word;
   end
 
-  // Both next states are formed from registers alone, and sts_ready only picks one of them.
+  // Both next states are formed from registers alone, reset included, and
+  // sts_ready only picks one of them. The choice is a module of its own,
+  // which hierarchical synthesis keeps, so that no other logic is merged in
+  // behind sts_ready (merged, the port's path had seven cells).
   logic [2:0]  read_pointer_taken;
   logic [3:0]  fill_stay;
   logic [3:0]  fill_taken;
   logic        valid_stay;
   logic        valid_taken;
   logic [15:0] head_taken;
+  logic [23:0] next_taken;
+  logic [23:0] next_stay;
+  logic [23:0] next_state;
 
   assign read_pointer_taken = sts_valid ? read_pointer + 3'd1 : read_pointer;
   assign fill_stay = fill + 4'(push);
@@ -171,21 +177,27 @@ module status_stream (
   assign valid_stay = push | (fill != 4'd0);
   assign valid_taken = sts_valid ? (push | (fill != 4'd1)) : valid_stay;
   assign head_taken = sts_valid ? head_shift : head_stay;
+  assign next_taken = rst ? 24'd0 : {read_pointer_taken, fill_taken, valid_taken, head_taken};
+  assign next_stay = rst ? 24'd0 : {read_pointer, fill_stay, valid_stay, head_stay};
+
+  ready_select #(
+    .WIDTH (24)
+  ) u_ready_select (
+    .select (sts_ready),
+    .taken  (next_taken),
+    .stay   (next_stay),
+    .next   (next_state)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_pointer <= '0;
+    if (rst)
       write_pointer <= '0;
-      fill <= '0;
-      sts_valid <= 1'b0;
-      head <= '0;
-    end else begin
+    else
       write_pointer <= write_pointer + 3'(push);
-      read_pointer <= sts_ready ? read_pointer_taken : read_pointer;
-      fill <= sts_ready ? fill_taken : fill_stay;
-      sts_valid <= sts_ready ? valid_taken : valid_stay;
-      head <= sts_ready ? head_taken : head_stay;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    {read_pointer, fill, sts_valid, head} <= next_state;
   end
 
   assign sts_data = head;
