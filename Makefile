@@ -69,8 +69,10 @@ $(BUILD)/early/splitter_core.v: $(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP) flow/ear
 
 # OWN SIMULATION AND LINT
 
+# PROCASSINIT is waived: the SRAM collar's simulation-only assertion starts
+# from a declared initial value, so that it is armed by the first reset.
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module splitter_core \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --top-module splitter_core tb/lint.vlt \
 	    $(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP) tb/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
 
 sim:

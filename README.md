@@ -111,6 +111,7 @@ Verilog. `.ci/run` checks that they are present.
 |---|---|
 | `make test` | the CI suite (below); the test command that `.ci/run` calls |
 | `make sim` | the top-level bench in Verilator outside sign-off, every run |
+| `make lint` | Verilator lint (`-Wall`) of the RTL of both levels |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make function-channel`, `make function-top` | the same with coverage and mutants |
 | `make ci-flow` | the partition through global placement, with its constraint, macro and supply checks and the floorplan check |
@@ -123,7 +124,7 @@ Verilog. `.ci/run` checks that they are present.
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels into `build/handoff` |
 
 `make test` runs, side by side: bench, coverage and mutants at both levels
-(`signoff run --only lock,design,bench,coverage,mutants`), the partition
+(`signoff run --only lock,design,bench,coverage,mutants`), Verilator lint, the partition
 flow through global placement with its checks and `signoff run --early` on
 that database, and `signoff run --early` on the top's netlist with the
 partitions as black boxes. It ends with the count of passed and failed
