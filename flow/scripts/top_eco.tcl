@@ -171,6 +171,27 @@ if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -skip_buffer_removal -skip_pin_swap -verbose
 }
 
+# CLOCK BUFFERS IN REGIONS
+# The legalizer keeps cells out of a region unless they belong to its
+# group, so a new clock buffer whose registers lie in a station's or the
+# BIST controller's region joins that region's group. Left out, the bus
+# stations' buffers were pushed 12 to 18 um out of their regions (a trial
+# on run 17).
+foreach inst [$block getInsts] {
+  if { ![string match eco_clock_buffer* [$inst getName]] || [dict exists $before [$inst getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        [$block findGroup [$region getName]] addInst $inst
+        puts "ECO clock buffer [$inst getName] joins region [$region getName]"
+      }
+    }
+  }
+}
+
 # LEGALIZE
 # Only new and resized cells may move, so every other placed cell is
 # LOCKED for the legalizer and given its own status back after it.
