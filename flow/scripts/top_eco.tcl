@@ -167,8 +167,13 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
 # over the SDC's 320 ps, which the router's estimate had not shown.
 repair_design_helper
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-if { [sta::worst_slack -max] < 0 } {
-  repair_timing -setup -skip_buffer_removal -skip_pin_swap -verbose
+
+# Setup is repaired to 10 ps, since sign-off's own extraction can read a
+# few ps either way. Run 19 came out of routing at +1.0 ps, on the path from
+# the BIST controller's report into the status head.
+set setup_margin 10
+if { [sta::worst_slack -max] < $setup_margin } {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -verbose
 }
 
 # CLOCK BUFFERS IN REGIONS
