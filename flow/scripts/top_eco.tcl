@@ -284,8 +284,42 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$route_args -verbose 1
+# The router can stop with DRT-1231 (a pin without access point) on a net
+# that no edit touched, as in run 19's first round (a scan enable pin in
+# the raster tracker). The wires of the nets that the log names are then
+# destroyed as well, and the router runs again, at most three more times.
+proc unreachable_pins { } {
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set text [read $log]
+  close $log
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+set route_attempt 1
+while { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+                   -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$route_args -verbose 1 } route_error] } {
+  set pins [unreachable_pins]
+  if { $route_attempt > 3 || ![string match *DRT-1231* $route_error] || ![llength $pins] } {
+    error "ECO: detailed route failed: $route_error"
+  }
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "ECO: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr { $split + 1 }] end]] getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      puts "ECO route attempt $route_attempt: $pin has no access point, wires of [$net getName] destroyed"
+    }
+  }
+  incr route_attempt
+}
 if { ![design_is_routed] } {
   error "ECO: design has unrouted nets"
 }
