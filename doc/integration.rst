@@ -15,10 +15,9 @@ The behaviour at the ports is specified in the interface specification
 budgets in the plan (*Plan of the down-converting core*). These notes cover
 what the chip needs to place and connect the core.
 
-Both levels are routed with their scan chains stitched: the partition is
-signed off (run 15), and the top (run 17 after its ECO stage) has two items
-open, listed in ``signoff/pending`` and in the README. The views below are
-those of these runs.
+Both levels are routed with their scan chains stitched and signed off: the
+partition in run 15, the top in run 19 after its ECO stage. The views below
+are those of these runs.
 
 Hand-off views
 --------------

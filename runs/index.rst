@@ -242,7 +242,19 @@ is that of the propagated tree with extracted parasitics.
      - 0 DRC
      - 2,072
      - (not a target)
-     - top_signoff
+     - top_signoff_run17
+   * - 19
+     - top
+     - 1,937 register clock pins
+     - 575.3 x 328.3
+     - routed (7 passes), two-round ECO stage; whole sign-off run: PASS
+     - +1.0 routed; +11.8 at sign-off
+     - 0 routed; 0 at sign-off
+     - -9.3 routed; +9.2 at sign-off
+     - 0 DRC
+     - 2,139
+     - (not a target)
+     - top_signoff_run19
 
 Run 3 is the partition from which the top's abstract was written for run 5.
 Run 4 used the abstract of run 2, and had floating supply pins on the
@@ -271,7 +283,12 @@ with propagated clocks and extracted parasitics, and its routed layout is
 
 Runs 16 and 17 are built with the levelled register tree
 (``top_clock_levelling``); run 17 is the top whose whole sign-off run is
-recorded in ``top_signoff`` and ``runs/signoff.csv``, and its layout is
+recorded in ``top_signoff_run17``.
+
+Run 19 is the top from synthesis on the RTL with the separate ready
+select (commit 0ca978e), built end to end by ``make top-views top-synth
+... top-eco`` with the scripts of commit 82e2fc9 and signed off
+(``top_signoff_run19`` and ``runs/signoff.csv``). Its layout is
 ``top_place.png`` (placed) and ``top_route.png`` (after the ECO stage).
 
 Row 11 ECO is a copy of run 11 after the scripted hold ECO, timed with

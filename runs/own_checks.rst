@@ -74,6 +74,74 @@ Notes on the checks
 Results on the final databases
 ------------------------------
 
+``make own-checks`` (its targets run one by one, flat timing with four
+threads) on partition run 15 and top run 19 after its two-round ECO stage,
+with each level's sign-off netlist and SPEF from the top's first whole run
+on that database (``OWN_TOP_SIGNOFF`` pointed at it), configuration of the
+commit that records this. Run 17's figures, from the same checks, are
+given for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run 19
+     - Run 17
+   * - SLVT share, partition
+     - pass
+     - 0.3% of 23,607 cells
+     - same
+   * - SLVT share, top
+     - pass
+     - 0.8% of 14,268 cells
+     - 1.6% of 14,081 cells
+   * - SRAM paths
+     - pass
+     - worst into the pins 412.7 ps (``u_bank3``), read data 456.8 ps
+       (``u_bank0``)
+     - same
+   * - Flat setup, register to register
+     - pass
+     - 12.6 ps at SS in ``func`` and ``mbist`` (``u_mbist/report_event``
+       into ``u_status/sts_data[3]``), 331.8 ps at FF; 3,999.8 ps in
+       ``shift``
+     - 17.9 ps (inside ``u_parser``)
+   * - Flat hold, register to register
+     - pass
+     - 0.8 ps at FF in every mode (``u_channel6/mbist_result_addr[6]``
+       into ``u_mbist/address_next[6]``), 17.5 ps at SS
+     - 3.8 ps (partition SRAM write data)
+   * - Flat, port paths (printed, not judged)
+     - n/a
+     - setup +12.6 ps at SS (a register path is the worst), hold -23.0 ps
+       at SS (``rx_de`` into ``u_capture``) and -20.5 ps at FF
+       (``sts_ready`` into ``u_status``)
+     - setup +5.5 ps, hold -15.0 ps
+   * - Four-state, RTL and netlists
+     - pass
+     - 0 unknown samples of 1,734, 1,102 valid words on each output
+     - same
+   * - Floorplan targets on the routed databases
+     - pass
+     - every item
+     - every item
+
+The flat hold margin from the partitions' BIST result registers into the
+top's BIST controller is 0.8 ps at FF; the top's own sign-off, which sees
+the partition through its timing view, reads +9.2 ps at worst. It passes,
+but it is the thinnest margin of the design.
+
+``make scan-shift SCAN_STAGE_DB=6_final`` flushed all four chains of the
+partition (843, 844, 843, 844 flops) and all 36 chains of the top (top's own
+chains 484, 483, 483, 483 flops; 972 shift cycles) on run 19's final
+netlists: ``SCAN SHIFT PASS`` at both levels.
+
+The record of run 17 follows.
+
+Run 17
+~~~~~~
+
 ``make own-checks`` on partition run 15 and top run 17 after its two-round
 ECO stage, with each level's sign-off netlist and SPEF (the configuration
 of the commit that records this). The first run, on the one-round ECO
