@@ -92,7 +92,12 @@ variant (configuration of commit 82e2fc9) passed every check, but failed
 slack and clocks only because ``signoff/pending`` still listed them with
 nothing failing under either row. With the file removed, the run was
 repeated on the same database, without ``--record``, so that the record
-check compares it with ``runs/signoff.csv``.
+check compares it with ``runs/signoff.csv``. It ended::
+
+    PASS  slack        45 of 45 items passed, 520 s
+    PASS  clocks       24 of 24 items passed, 755 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS splitter_core: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

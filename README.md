@@ -17,7 +17,7 @@ the die on its own clock. It is built in ASAP7 with OpenROAD-flow-scripts.
 Both levels are signed off. The partition `output_channel` passed a whole
 run of the `signoff` command on routed run 15, first on commit 20fbb9d and
 last on commit 0ca978e (`runs/channel_route.rst`). The top `splitter_core`
-passed a whole run (SIGNOFF PASS) on routed run 19, built end to end from
+passed a whole run (SIGNOFF PASS, 30 checks passed) on routed run 19, built end to end from
 the committed scripts of commit 82e2fc9 through its two-round ECO stage,
 with the configuration of the commit that records it
 (`runs/top_signoff_run19.rst`). Figures are in `runs/signoff.csv` and come
