@@ -20,3 +20,8 @@ name = ["pix_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at RTL freeze: 133.812 x 133.92 um, the 52% utilization outline
+[[goal]]
+figure = "die_area_um2"
+max = 17921

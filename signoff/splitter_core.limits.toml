@@ -69,3 +69,8 @@ max = 0
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 2999
+
+# Outline at RTL freeze: 577.476 x 330.48 um, partitions at 52% and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 190845
