@@ -19,7 +19,160 @@ set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
 set views $::env(ABSTRACT_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+set view_file $views/$::env(DESIGN_NAME)_$corner.lib
+set model_file $views/$::env(DESIGN_NAME)_$corner.model.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $model_file
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
+
+# ARC CORRECTIONS
+# write_timing_model sets the derates aside, so its setup and hold values at
+# the inputs carry none, and the top applies none to a constraint arc. Its
+# clock-to-output arcs take the late path at every corner, which at the fast
+# corner is up to 12 ps later than the early one (the kit's pin capacitance
+# ranges) and hides hold misses at the top. Each input's setup and hold are
+# therefore measured again here with the derates on, and at the fast corner
+# each output arc is moved to its early arrival. The top applies its own
+# derates to the output arcs.
+proc port_paths { port edge delay } {
+  set option [expr { $edge == "rise" ? "-rise_from" : "-fall_from" }]
+  return [find_timing_paths $option [get_ports $port] -path_delay $delay \
+            -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
+}
+
+# The margin that a setup or hold arc states: setup is the data delay less
+# the early capture clock plus the setup time, hold the late capture clock
+# plus the hold time less the data delay.
+proc input_margin { port edge check period } {
+  set delay [expr { $check == "setup" ? "max" : "min" }]
+  foreach path [port_paths $port $edge $delay] {
+    if { [get_property [get_property $path endpoint] is_port] } {
+      continue
+    }
+    set slack [get_property $path slack]
+    set start [get_property [lindex [get_property $path points] 0] arrival]
+    if { $check == "setup" } {
+      return [expr { $period - $slack - $start }]
+    }
+    return [expr { $start - $slack }]
+  }
+  return ""
+}
+
+proc output_arrival { port edge delay } {
+  set option [expr { $edge == "rise" ? "-rise_to" : "-fall_to" }]
+  set paths [find_timing_paths $option [get_ports $port] -path_delay $delay -unconstrained]
+  if { [llength $paths] == 0 } {
+    return ""
+  }
+  return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+}
+
+# The model's own pins, arcs and values
+set timing_pins {}
+set stream [open $model_file]
+set model_lines [split [read $stream] "\n"]
+close $stream
+set pin ""
+set type ""
+set table ""
+foreach line $model_lines {
+  if { [regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin] } {
+    set type ""
+  } elseif { [regexp {timing_type\s*:\s*(\w+)} $line -> type] } {
+    dict set timing_pins $pin $type {}
+  } elseif { [regexp {^\s*(rise|fall)_constraint} $line -> table] } {
+  } elseif { [regexp {^\s*cell_(rise|fall)} $line -> table] } {
+  } elseif { [regexp {^\s*values\("([^"]*)"\)} $line -> values] && $type != "" && $table != "" } {
+    dict set timing_pins $pin $type $table [split [string map {" " ""} $values] ","]
+    set table ""
+  } elseif { [regexp {^\s*(rise|fall)_transition} $line] } {
+    set table ""
+  }
+}
+
+set period [get_property [get_clocks pix_clk] period]
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+
+# Without derates the margins must come out as write_timing_model wrote them,
+# which shows that the measurement reads the same paths.
+set derated {}
+foreach pass {derated plain} {
+  if { $pass == "plain" } {
+    unset_timing_derate
+  }
+  dict for {pin types} $timing_pins {
+    foreach {type check} {setup_rising setup hold_rising hold} {
+      if { ![dict exists $types $type] } {
+        continue
+      }
+      foreach edge {rise fall} {
+        set margin [input_margin $pin $edge $check $period]
+        if { $margin == "" } {
+          utl::error FLW 941 "no $check path from $pin ($edge) at the $corner corner"
+        }
+        if { $pass == "plain" } {
+          set written [lindex [dict get $types $type $edge] 0]
+          if { abs($margin - $written) > 0.5 } {
+            utl::error FLW 942 "$pin $check ($edge): measured [format %.2f $margin] ps, model [format %.2f $written] ps"
+          }
+        } else {
+          dict set derated $pin $type $edge [format %.5f $margin]
+        }
+      }
+    }
+  }
+}
+
+# Early clock-to-output at the fast corner, without derates
+set shifts {}
+dict for {pin types} $timing_pins {
+  if { ![dict exists $types rising_edge] } {
+    continue
+  }
+  foreach edge {rise fall} {
+    set late [output_arrival $pin $edge max]
+    set early [output_arrival $pin $edge min]
+    if { $late == "" || $early == "" } {
+      utl::error FLW 943 "no clocked path to $pin ($edge) at the $corner corner"
+    }
+    dict set shifts $pin $edge [expr { $corner == "fast" ? $early - $late : 0.0 }]
+  }
+}
+
+# The view: the model with the corrected values
+set stream [open $view_file w]
+set pin ""
+set type ""
+set table ""
+set worst_input 0.0
+set worst_output 0.0
+foreach line $model_lines {
+  if { [regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin] } {
+    set type ""
+  } elseif { [regexp {timing_type\s*:\s*(\w+)} $line -> type] } {
+  } elseif { [regexp {^\s*(rise|fall)_constraint} $line -> table] } {
+  } elseif { [regexp {^\s*cell_(rise|fall)} $line -> table] } {
+  } elseif { [regexp {^\s*(rise|fall)_transition} $line] } {
+    set table ""
+  } elseif { [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head values tail] && $table != "" } {
+    if { $type in {setup_rising hold_rising} } {
+      set margin [dict get $derated $pin $type $table]
+      set worst_input [expr { max($worst_input, abs($margin - $values)) }]
+      set line "$head$margin$tail"
+    } elseif { $type == "rising_edge" } {
+      set shift [dict get $shifts $pin $table]
+      set worst_output [expr { max($worst_output, abs($shift)) }]
+      set moved [lmap value [split [string map {" " ""} $values] ","] { format %.5f [expr { $value + $shift }] }]
+      set line "$head[join $moved ,]$tail"
+    }
+    set table ""
+  }
+  puts $stream $line
+}
+close $stream
+file delete $model_file
+puts [format "View %s: %d pins, input margins moved by up to %.1f ps, outputs by up to %.1f ps" \
+        $view_file [dict size $timing_pins] $worst_input $worst_output]

@@ -218,6 +218,24 @@ move_strays $partitions
 # SPEF reader took a net's nodes for a buffer's pins (STA-1652).
 set delay_cell BUFx2_ASAP7_75t_L
 set inserted 0
+
+# The partition's view lumps its clock wire from the pin to its root buffer
+# and the pin capacitances into one capacitance. Driven by the last delay
+# buffer (BUFx2), that wire read 6 ps later at the fast corner in the top's
+# timing than in the flat run (run 19), which hid hold at the partition's
+# outputs. Each pin therefore gets a strong driver beside it first, and the
+# delay buffers go in ahead of that driver.
+set pin_driver_cell BUFx12f_ASAP7_75t_L
+proc pin_driver_input { pin } {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  return [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+}
+foreach pin $partition_pins {
+  insert_buffer -buffer_cell $pin_driver_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [pin_location $pin] -buffer_name clock_pin_driver -net_name clock_pin_net
+}
+estimate_parasitics -placement
+
 foreach pass {1 2} {
   set latest 0.0
   foreach pin $partition_pins {
@@ -228,7 +246,8 @@ foreach pass {1 2} {
     set before [clock_arrival $pin]
     set step 0
     while { $pin_target - [clock_arrival $pin] > 10.0 && $step < 30 } {
-      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      set driver_input [pin_driver_input $pin]
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $driver_input] -load_pins $driver_input \
         -location [pin_location $pin] -buffer_name clock_balance_buffer -net_name clock_balance_net
       estimate_parasitics -placement
       incr step

@@ -197,85 +197,213 @@ foreach inst [$block getInsts] {
   }
 }
 
-# LEGALIZE
+# LEGALIZE AND ROUTE GLOBALLY
 # Only new and resized cells may move, so every other placed cell is
-# LOCKED for the legalizer and given its own status back after it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
-    continue
-  }
-  if { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
-    continue
-  }
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Legalizing can move a clock buffer away from its registers where the rows
-# are full, which lengthens their wires again.
-foreach inst [$block getInsts] {
-  if { ![string match eco_clock_buffer* [$inst getName]] } {
-    continue
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  set loads 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
+# LOCKED for the legalizer and given its own status back after it. The
+# wires of every net whose cells were added, resized or moved are
+# destroyed, and global routing then routes those nets again.
+proc eco_legalize_and_route { block before } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] } {
       continue
     }
-    set box [$iterm getBBox]
-    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
-    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
-    incr loads
-  }
-  lassign [$inst getLocation] x y
-  set offset [expr { abs($x - $sum_x / $loads) + abs($y - $sum_y / $loads) }]
-  puts [format "ECO clock buffer %s: %d loads, %.1f um from their centre" [$inst getName] $loads [ord::dbu_to_microns [expr { round($offset) }]]]
-}
-
-# WIRES OF TOUCHED NETS
-set touched [dict create]
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] } {
-    lassign [dict get $before $name] master location
-    if { $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] } {
+    if { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
       continue
     }
-    incr changed
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Legalizing can move a clock buffer away from its registers where the
+  # rows are full, which lengthens their wires again.
+  foreach inst [$block getInsts] {
+    if { ![string match eco_clock_buffer* [$inst getName]] } {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+      incr loads
+    }
+    lassign [$inst getLocation] x y
+    set offset [expr { abs($x - $sum_x / $loads) + abs($y - $sum_y / $loads) }]
+    puts [format "ECO clock buffer %s: %d loads, %.1f um from their centre" [$inst getName] $loads [ord::dbu_to_microns [expr { round($offset) }]]]
+  }
+
+  set touched [dict create]
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] } {
+      lassign [dict get $before $name] master location
+      if { $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] } {
+        continue
+      }
+      incr changed
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO cells: $added added, $changed resized or moved, [dict size $touched] nets touched, $destroyed wires destroyed"
+  global_route -end_incremental
+  return [dict keys $touched]
 }
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
+
+# PARASITICS OF THE TOUCHED NETS
+# The repairs see the nets that they create without parasitics. In run 19's
+# first round three hold buffers on sts_ready read about 60 ps each once
+# extracted, and setup fell to -52.6 ps. Every net is therefore estimated
+# from its global route, and the extracted parasitics of the untouched nets
+# are read again over that estimate, from a copy of the SPEF without the
+# touched nets.
+proc spef_without { spef nets copy } {
+  set skip [dict create]
+  foreach name $nets {
+    dict set skip [string map {\\ ""} $name] 1
+  }
+  set names [dict create]
+  set in [open $spef]
+  set out [open $copy w]
+  set section ""
+  set keep 1
+  set dropped 0
+  while { [gets $in line] >= 0 } {
+    if { [string match "\**" $line] } {
+      set word [lindex [split $line] 0]
+      if { $word eq "*NAME_MAP" } {
+        set section map
+      } elseif { $word eq "*D_NET" } {
+        set section nets
+        set id [lindex [split $line] 1]
+        set name [expr { [dict exists $names $id] ? [dict get $names $id] : $id }]
+        set keep [expr { ![dict exists $skip [string map {\\ ""} $name]] }]
+        if { !$keep } {
+          incr dropped
+        }
+      } elseif { $section eq "map" && [regexp {^(\*[0-9]+)\s+(\S+)} $line -> id name] } {
+        dict set names $id $name
+      } elseif { $section eq "map" } {
+        set section ""
+      }
+    }
+    if { $keep } {
+      puts $out $line
+    }
+    if { !$keep && $word eq "*END" } {
+      set keep 1
+    }
+  }
+  close $in
+  close $out
+  puts "ECO parasitics: $dropped touched nets estimated from global routes, the rest from [file tail $spef]"
+  return $copy
+}
+
+proc eco_estimate { touched } {
+  estimate_parasitics -global_routing
+  set copy [spef_without $::env(ECO_SPEF) $touched $::env(RESULTS_DIR)/eco_untouched.spef]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $copy
+  }
+  file delete $copy
+}
+
+set touched [eco_legalize_and_route $block $before]
+eco_estimate $touched
+eco_slack "global route 1"
+
+# HOLD BUFFERS THAT COST SETUP
+# A hold buffer of this round on a path that now misses the setup margin is
+# removed where hold without it, estimated as its slack less the buffer's
+# own delay, stays at ECO_HOLD_FLOOR ps (default 3). Run 19 kept three such
+# buffers on sts_ready, whose hold stood at +8.1 ps without them. The
+# second pass below repairs hold to the same floor: sign-off extracts with
+# the same rules, and the partition's fast view carries its early arcs.
+set hold_floor [expr { [env_var_exists_and_non_empty ECO_HOLD_FLOOR] ? $::env(ECO_HOLD_FLOOR) : 3 }]
+set removable {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] || ![string match hold* $name] } {
+    continue
+  }
+  set output [get_pins -quiet $name/Y]
+  set input [get_pins -quiet $name/A]
+  if { $output eq "" || $input eq "" || [get_property $output slack_max] >= $setup_margin } {
+    continue
+  }
+  set path [lindex [find_timing_paths -through $output -path_delay min -scenes fast] 0]
+  set own_delay ""
+  set arrival_in ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { $pin eq $input } {
+      set arrival_in [get_property $point arrival]
+    } elseif { $pin eq $output && $arrival_in ne "" } {
+      set own_delay [expr { [get_property $point arrival] - $arrival_in }]
+    }
+  }
+  if { $own_delay eq "" } {
+    continue
+  }
+  set without [expr { [get_property $path slack] - $own_delay }]
+  puts [format "ECO hold buffer %s: setup %.1f ps, hold %.1f ps, %.1f ps without it" \
+    $name [get_property $output slack_max] [get_property $path slack] $without]
+  if { $without >= $hold_floor } {
+    lappend removable $name
   }
 }
-puts "ECO cells: $added added, $changed resized or moved, [dict size $touched] nets touched, $destroyed wires destroyed"
+if { [llength $removable] > 0 } {
+  global_route -start_incremental
+  remove_buffers {*}$removable
+  puts "ECO hold buffers removed: [join $removable {, }]"
+  set touched [eco_legalize_and_route $block $before]
+  eco_estimate $touched
+  eco_slack "global route, hold buffers removed"
+}
 
-global_route -end_incremental
+# SECOND PASS
+# What the estimate shows is repaired once more, on those parasitics.
+if { [sta::worst_slack -min] < 0 || [sta::worst_slack -max] < 0 } {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_floor -verbose
+  if { [sta::worst_slack -max] < $setup_margin } {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -verbose
+  }
+  set touched [eco_legalize_and_route $block $before]
+  eco_estimate $touched
+  eco_slack "global route 2"
+}
 
 # DETAILED ROUTE
 set route_args {}
