@@ -16,12 +16,13 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # DRIVERS AND LOADS
-# The partition's timing views leave the driver out: write_timing_model
-# would count it into every arc, and the top times its own drivers.
+# The partition's timing views leave the driver and the load out:
+# write_timing_model would count the driver into every arc and keep the
+# load in its output tables, where the top adds its own load on top.
 if {![info exists ::abstract_view]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+    set_load 4 [all_outputs]
 }
-set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # Every pin gets 35% of the period inside the partition. The other 65% is
