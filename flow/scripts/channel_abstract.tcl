@@ -17,6 +17,25 @@ read_sdc $::env(ABSTRACT_SDC)
 # write_timing_model counts source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
 
+# INPUT SLEW
+# The views' setup and hold values are single numbers, taken at one input
+# slew. Run 19's top drove some partition pins at 300 ps of slew, where
+# the partition's first buffer was 80 ps slower than the views knew. Every
+# data input now states a max_transition of pin_slew ps, which the top must
+# meet, and the slow and typical views take their setup values at that
+# slew. The fast view keeps sharp edges, the earliest data for hold.
+set pin_slew 60
+set clock_names [lmap port [get_property [get_clocks pix_clk] sources] { get_name $port }]
+set data_inputs {}
+foreach port [all_inputs] {
+  if { [get_name $port] ni $clock_names } {
+    lappend data_inputs $port
+  }
+}
+if { $corner != "fast" } {
+  set_input_transition $pin_slew $data_inputs
+}
+
 # VIEWS
 set views $::env(ABSTRACT_DIR)
 set view_file $views/$::env(DESIGN_NAME)_$corner.lib
@@ -152,6 +171,8 @@ set worst_output 0.0
 foreach line $model_lines {
   if { [regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin] } {
     set type ""
+  } elseif { [regexp {^(\s*)direction\s*:\s*input;} $line -> indent] && $pin ni $clock_names } {
+    append line "\n${indent}max_transition : $pin_slew;"
   } elseif { [regexp {timing_type\s*:\s*(\w+)} $line -> type] } {
   } elseif { [regexp {^\s*(rise|fall)_constraint} $line -> table] } {
   } elseif { [regexp {^\s*cell_(rise|fall)} $line -> table] } {
