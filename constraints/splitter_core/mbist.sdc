@@ -6,9 +6,9 @@ set bus_period 1000
 set_case_analysis 0 [get_ports test_mode]
 # Shift is off, so every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
-# The BIST select gives every partition's SRAM pins to the collars. A
-# change of the select is timed in no mode, because every SRAM is held
-# disabled for 16 cycles after mbist_en changes at the partition.
+# The BIST select gives every partition's SRAM pins to the collars. Its
+# change is timed flat across both levels, in the select analysis of
+# select.sdc, since the partitions' views leave the select out.
 set_case_analysis 1 [get_pins u_channel*/mbist_en]
 
 source [file join [file dirname [info script]] clocks.sdc]

@@ -283,10 +283,15 @@ proc eco_legalize_and_route { block before } {
 # PARASITICS OF THE TOUCHED NETS
 # The repairs see the nets that they create without parasitics. In run 19's
 # first round three hold buffers on sts_ready read about 60 ps each once
-# extracted, and setup fell to -52.6 ps. Every net is therefore estimated
-# from its global route, and the extracted parasitics of the untouched nets
-# are read again over that estimate, from a copy of the SPEF without the
-# touched nets.
+# extracted, and setup fell to -52.6 ps. After the repairs every net is
+# therefore estimated from its global route, and the extracted parasitics
+# of the untouched nets are read again over that estimate, from a copy of
+# the SPEF without the touched nets. repair_timing itself cannot work on
+# that mix: given global-route parasitics it estimates every net again from
+# them (a trial on run 19 read -7.0 ps of hold on the mix, repaired to
+# +4.2 ps on its own estimate, and -17.3 ps on the mix after it). The mix
+# serves the report below and the choice of hold buffers to remove, and the
+# second round repairs what is left on extracted parasitics.
 proc spef_without { spef nets copy } {
   set skip [dict create]
   foreach name $nets {
@@ -341,15 +346,15 @@ proc eco_estimate { touched } {
 
 set touched [eco_legalize_and_route $block $before]
 eco_estimate $touched
-eco_slack "global route 1"
+eco_slack "global route"
 
 # HOLD BUFFERS THAT COST SETUP
 # A hold buffer of this round on a path that now misses the setup margin is
 # removed where hold without it, estimated as its slack less the buffer's
 # own delay, stays at ECO_HOLD_FLOOR ps (default 3). Run 19 kept three such
-# buffers on sts_ready, whose hold stood at +8.1 ps without them. The
-# second pass below repairs hold to the same floor: sign-off extracts with
-# the same rules, and the partition's fast view carries its early arcs.
+# buffers on sts_ready, whose hold stood at +8.1 ps without them. Sign-off
+# extracts with the same rules, and the partition's fast view carries its
+# early arcs, so a few ps are enough there.
 set hold_floor [expr { [env_var_exists_and_non_empty ECO_HOLD_FLOOR] ? $::env(ECO_HOLD_FLOOR) : 3 }]
 set removable {}
 foreach inst [$block getInsts] {
@@ -390,19 +395,6 @@ if { [llength $removable] > 0 } {
   set touched [eco_legalize_and_route $block $before]
   eco_estimate $touched
   eco_slack "global route, hold buffers removed"
-}
-
-# SECOND PASS
-# What the estimate shows is repaired once more, on those parasitics.
-if { [sta::worst_slack -min] < 0 || [sta::worst_slack -max] < 0 } {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_floor -verbose
-  if { [sta::worst_slack -max] < $setup_margin } {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -verbose
-  }
-  set touched [eco_legalize_and_route $block $before]
-  eco_estimate $touched
-  eco_slack "global route 2"
 }
 
 # DETAILED ROUTE
