@@ -507,6 +507,13 @@ not video is present.
 * Abort: if ``mbist_en`` falls before the March ends, the run is reported as
   an event word with bit 2 set, followed by the 32 result words, each with
   fail set and address 8'hFF unless a failure was already latched.
+  A read has latched its failure when it was compared before the abort
+  reached the collars. Operation k of the March (from 0, so the first read
+  of address A is operation 256 + 2A) is sampled at the partition pins at
+  edge k + 22 after edge 0 of ``mbist_en`` rising, and the fall is first
+  sampled there at edge 5 after its own edge 0. Operation k is therefore
+  compared when edge 0 of the fall comes at least k + 22 cycles after edge 0
+  of the rise.
 * ``mbist_en`` rising again starts a new run once the previous report is in
   the FIFO.
 
@@ -694,7 +701,11 @@ with ``cfg_load`` is the first one processed under the new set. The
 partition's own frame start is ``cfg_load``, and its output timing comes
 from ``vin_rd_*``; the live syncs stay at the top. After a reset the partition also
 holds every SRAM chip enable low for 16 cycles. A read of the stored line and the write of the live pixels to the
-same line buffer word happen in the same four-cycle slot, read first. The
+same line buffer word happen in the same four-cycle slot, read first. Outside
+BIST a bank is enabled for nothing else, so with a raster that meets the rules
+of the line buffer each word is read at most once per line. A second read of
+one SRAM address with no write of it in between comes at least 16 cycles
+later. The
 read timing and the live timing are one line apart, so in 4:2:0 an even read
 line has a partner exactly when the live line is active at the read slot
 (``vin_de`` high); the last active line of a frame is read during blanking
@@ -711,7 +722,11 @@ n+2. A read is compared at edge n+4, and its effect on the fail flag and the
 first failing address is seen on ``mbist_result_*`` after edge n+5. A clear
 sampled at edge n shows zeros there after edge n+5. Every bank takes the same
 operation. A write with ``mbist_en`` low, or an idle operation, leaves the
-results alone.
+results alone. If ``mbist_en`` is first sampled low at edge c, reads sampled
+up to edge c-5 are compared as usual, and reads sampled at edges c-4 to c-2
+are not compared while it stays low. Their compares are left pending, so
+once ``mbist_en`` rises again the results are defined only from the next
+clear on.
 
 Every SRAM is held disabled, so that an operation has no effect on it:
 

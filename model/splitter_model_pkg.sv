@@ -12,6 +12,7 @@ package splitter_model_pkg;
   // (2,640), so the model places the report between them.
   localparam int BIST_REPORT_DELAY = 2600;
   localparam int BIST_MARCH_CYCLES = 2560;
+  localparam int BIST_COMPARE_CYCLES = 22;   // from the rise to an abort that keeps operation 0's compare
 
   typedef logic [207:0] register_set_t;   // registers 0 to 12, 16 bits each
 
@@ -547,13 +548,13 @@ package splitter_model_pkg;
       return fault_address[macro];
     endfunction
 
-    // The March reads address A first in its second element, about 256 + 2A
-    // operations after the start, so an abort long after that has latched it.
+    // The March reads address A first in its second element, as operation
+    // 256 + 2A, and an abort has latched it when it comes at least
+    // BIST_COMPARE_CYCLES + 256 + 2A cycles after the rise.
     function void bist_report(bit aborted, int elapsed);
       bit fail;
       logic [7:0] address;
       int faulty;
-      int detect;
       if (aborted)
         status.add_bist_word({2'b00, 2'b01, 9'd0, 3'b100});
       for (int macro = 0; macro < 32; macro++) begin
@@ -561,10 +562,7 @@ package splitter_model_pkg;
         fail = (faulty >= 0);
         address = fail ? 8'(faulty) : 8'h00;
         if (aborted) begin
-          detect = 256 + 2 * faulty;
-          if (fail && elapsed > detect && elapsed < detect + 100)
-            warn("BIST abort too close to the detection of the fault");
-          if (!fail || elapsed <= detect)
+          if (!fail || elapsed < BIST_COMPARE_CYCLES + 256 + 2 * faulty)
             address = 8'hFF;
           fail = 1'b1;
         end

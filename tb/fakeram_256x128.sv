@@ -103,4 +103,34 @@ module fakeram_256x128 #(
     end
   end
 
+  // REPEATED READS
+  // A second read of an address with no write between must not follow within
+  // REREAD_CYCLES. The specification's bound is 16 cycles (interface
+  // specification, Partition ports), but it holds only for legal rasters after
+  // a reset, and a bench may run random syncs before its first reset. In BIST
+  // the operations alone decide, and neither bench repeats a read that soon.
+  // The first SETTLE_EDGES edges may still carry the power-up state.
+  localparam int REREAD_CYCLES = 4;
+  localparam int SETTLE_EDGES = 16;
+
+  int edges = 0;
+  int last_read [WORD_DEPTH];   // edge of the last read, -1 once written
+
+  initial begin
+    foreach (last_read[a])
+      last_read[a] = -1;
+  end
+
+  always @(posedge clk) begin
+    edges <= edges + 1;
+    if (ce_in && we_in) begin
+      last_read[addr_in] <= -1;
+    end else if (ce_in) begin
+      if (edges >= SETTLE_EDGES && last_read[addr_in] >= 0 && edges - last_read[addr_in] <= REREAD_CYCLES)
+        $error("SRAM %m: address %0d read again %0d cycles after its last read with no write between",
+               addr_in, edges - last_read[addr_in]);
+      last_read[addr_in] <= edges;
+    end
+  end
+
 endmodule

@@ -480,7 +480,7 @@ module output_channel_tb;
     t = t + 7;
     operation(t, OP_READ, 8'h55, 1'b1);
     operation(t, OP_CLEAR, 0, 1'b0);
-    operation(t, OP_READ, 8'h55, 1'b1);
+    operation(t, OP_READ, 8'h5A, 1'b1);
     t = t + 8;
 
     // BIST exit and entry: operations in the hold windows must not reach the SRAMs.

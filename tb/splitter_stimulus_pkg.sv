@@ -483,12 +483,20 @@ package splitter_stimulus_pkg;
       void'(put_packet(frame_starts[15] + 100, 0, random_setting(), PACKET_SINGLE));
     endfunction
 
-    // A whole run, then a second one aborted after the fault has been latched
+    // A whole run, then two aborted ones. The first abort comes while the read
+    // that finds the fault (operation 256 + 2A) is still on its way to the
+    // compare, two cycles before it would latch, and the second long after.
     function void build_bist_fault();
-      allocate(4800);
+      int address;
+      int length;
+      allocate(5400);
       start_with_resets();
+      address = 0;
+      void'($value$plusargs("sram_fault_addr=%d", address));
+      length = BIST_COMPARE_CYCLES + 256 + 2 * address - 2;
       set_mbist(60, 2859, 1'b1);
-      set_mbist(2960, 4459, 1'b1);
+      set_mbist(2960, 2960 + length - 1, 1'b1);
+      set_mbist(3600, 5099, 1'b1);
     endfunction
 
     // Whole runs at cycles 60, 2960 and 5960. A fault that moves or ends
@@ -501,10 +509,11 @@ package splitter_stimulus_pkg;
       set_mbist(2960, 5759, 1'b1);
       set_mbist(5960, 8759, 1'b1);
 
-      // A run aborted before its first March element, right after a reset,
-      // reports every macro as failed at 8'hFF.
+      // A run aborted right after a reset, as its clear operation reaches the
+      // collars, reports every macro as failed at 8'hFF: the reset has already
+      // cleared the results of the run before.
       pix_reset(5790, 4);
-      set_mbist(5820, 5827, 1'b1);
+      set_mbist(5820, 5838, 1'b1);
     endfunction
 
     function void build_bist_video();
