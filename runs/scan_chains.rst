@@ -226,3 +226,88 @@ Not checked
   report checks that each enters and leaves the right partition port, and
   the simulation checks the whole path through the partition netlist.
 * No run was routed, and the final netlists were not simulated.
+
+Final netlists of run 19 (top) and run 15 (partition)
+-----------------------------------------------------
+
+With ``SCAN_STAGE_DB=6_final``, ``make scan-shift`` takes both netlists from
+the routed databases. ``channel-scan`` traces the partition's
+``base/6_final.odb`` and writes its netlist, and ``top-scan`` does the same
+for the top's ``eco/6_final.odb``. ``run.sh top`` then compiles the cell
+models, the clock gate model, the SRAM model, the partition netlist and the
+top netlist, and nothing else. The top netlist holds the single module
+``splitter_core``, in which ``u_channel0`` to ``u_channel7`` are instances
+of ``output_channel``, so all eight take their definition from the
+partition's netlist. No RTL is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Path
+     - Netlist shifted through
+   * - 0 to 3
+     - the top's own flops, with one lockup latch each
+     - the top's final netlist
+   * - 4p+4 to 4p+7, for p = 0 to 7
+     - ``scan_in`` to pins ``scan_in[0]`` to ``scan_in[3]`` of
+       ``u_channelp``, through partition chains 0 to 3 and back to
+       ``scan_out``
+     - the partition's final netlist, placed in the top's final netlist
+       at ``u_channelp``
+
+Each of the 32 partition chains therefore shifts through the partition's
+final netlist in its own place, and none through the RTL or through one
+copy standing for the others. Two checks tie this down. The trace fails a
+chain that enters a partition other than p or at another pin, and it finds
+no top flop on chains 4 to 35. The simulation expects each of those chains
+to delay its pattern by exactly the partition chain's 843 or 844 flops,
+which only the path through that instance can give. The shift simulation
+needed no change for the final netlists.
+
+We ran the trace and both simulations on run 19 (``eco/6_final.odb``) and
+on run 15 (``base/6_final.odb`` under ``output_channel_r15``). The netlists
+that ``scan_report.tcl`` wrote are identical, byte for byte, to the
+netlists that sign-off wrote for both levels (``layout/final.v``), and the
+simulation read the sign-off netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chains
+     - Flops per chain
+     - Result
+     - Build (s)
+     - Simulation (s)
+   * - partition, run 15
+     - 4
+     - 843, 844, 843, 844
+     - pass
+     - 57
+     - under 1
+   * - top, run 19, with the run 15 partition at all eight instances
+     - 36
+     - 484, 483, 483, 483, then 843 and 844 alternating
+     - pass
+     - 345
+     - under 1
+
+Both builds used two Verilator jobs. From the top's trace and simulation::
+
+    balance: shortest 483, longest 484 flops (99.8%, at least 90% required)
+    flops in chains: 1933, excluded: 0
+    scan_report: all checks passed
+
+    36 chains, 972 cycles of shift
+    SCAN SHIFT PASS
+
+Limits of this run:
+
+* ``channel-scan`` reads whichever partition database stands in the flow's
+  build folder when it runs, while the top was built against the abstract
+  that it copied earlier. ``make signoff`` builds the partition first, so the
+  two match there. A partition rebuilt after the top would be simulated
+  inside the older top without a warning, as long as its ports are the
+  same.
+* The simulation is two-state and has no delays, as in the earlier runs.

@@ -1,0 +1,7 @@
+# Expected: FAIL views func FF hold
+# Expected: CHECK FAIL flat_timing
+# The fast view's rising hold requirement at vin_de drops to 0 ps, so the
+# top's timing through the view reads more hold slack there than flat.
+/pin("vin_de")/,/timing_type : setup_rising/ {
+  /rise_constraint/,/values/ s/values("[^"]*")/values("0.00000")/
+}

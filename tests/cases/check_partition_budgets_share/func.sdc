@@ -1,0 +1,51 @@
+# The partition's functional constraints with 70% of the period kept inside
+# the partition, so the top's share shrinks to 30%.
+# Expected: MISS setup func SS u_channel0/vin_
+# Expected: CHECK FAIL partition_budgets func SS
+set pix_period 841.7
+
+# CASE ANALYSIS
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports mbist_en]
+
+# PIXEL CLOCK
+create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
+set_clock_uncertainty -setup [expr {0.03 * $pix_period}] [get_clocks pix_clk]
+set_clock_uncertainty -hold 8 [get_clocks pix_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival pix_clk]
+set outside_share [expr {0.30 * $pix_period}]
+
+set video_in [get_ports {vin_* pix_rst}]
+set_input_delay {*}$outside -max $outside_share $video_in
+set_input_delay {*}$outside -min 0 $video_in
+set_input_delay {*}$outside -max $outside_share [get_ports cfg_*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set bist_in [get_ports {mbist_en mbist_op* mbist_addr* mbist_data}]
+set_input_delay {*}$outside -max $outside_share $bist_in
+set_input_delay {*}$outside -min 0 $bist_in
+set_output_delay {*}$outside -max $outside_share [get_ports mbist_result_*]
+set_output_delay {*}$outside -min 0 [get_ports mbist_result_*]
+set_input_delay {*}$outside -max $outside_share [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $outside_share [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max $outside_share [get_ports vout_*]
+set_output_delay {*}$outside -min 0 [get_ports vout_*]
