@@ -107,17 +107,62 @@ signoff-top:
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both
-# levels, from the last full sign-off run.
-HANDOFF = $(BUILD)/handoff
+# levels, from the last whole sign-off run of each level. MANIFEST.txt in
+# the hand-off names the source of every file.
+HANDOFF_DIR             ?= $(BUILD)/handoff
+HANDOFF_CHANNEL_SIGNOFF ?= $(BUILD)/signoff/output_channel
+HANDOFF_TOP_SIGNOFF     ?= $(BUILD)/signoff/splitter_core
+HANDOFF_CHANNEL_VIEWS   ?= $(CHANNEL_VIEW_DIR)
+HANDOFF_CHANNEL_GDS     ?= $(CHANNEL_RESULTS)/6_final.gds
+HANDOFF_TOP_GDS         ?= $(TOP_FINAL_RESULTS)/6_final.gds
+HANDOFF_CONSTRAINTS     ?= constraints
+HANDOFF_MODES           ?= func mbist shift
+
+HANDOFF_SOURCES = HANDOFF_CHANNEL_SIGNOFF=$(HANDOFF_CHANNEL_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
+                  HANDOFF_CHANNEL_VIEWS=$(HANDOFF_CHANNEL_VIEWS) HANDOFF_CHANNEL_GDS=$(HANDOFF_CHANNEL_GDS) \
+                  HANDOFF_TOP_GDS=$(HANDOFF_TOP_GDS) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
+                  HANDOFF_MODES="$(HANDOFF_MODES)"
+
+.PHONY: handoff-readback handoff-readback-cases
 
 handoff:
-	mkdir -p $(HANDOFF)/output_channel $(HANDOFF)/splitter_core
-	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEW_DIR)/output_channel.lef \
-	    $(CHANNEL_VIEW_DIR)/output_channel_*.lib $(HANDOFF)/output_channel/
-	cp $(BUILD)/signoff/output_channel/layout/final.v $(HANDOFF)/output_channel/output_channel.v
-	cp $(BUILD)/signoff/output_channel/parasitics/*.spef $(HANDOFF)/output_channel/
-	cp constraints/output_channel/*.sdc $(HANDOFF)/output_channel/
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF)/splitter_core/splitter_core.gds
-	cp $(BUILD)/signoff/splitter_core/layout/final.v $(HANDOFF)/splitter_core/splitter_core.v
-	cp $(BUILD)/signoff/splitter_core/parasitics/*.spef $(HANDOFF)/splitter_core/
-	cp constraints/splitter_core/*.sdc $(HANDOFF)/splitter_core/
+	$(HANDOFF_SOURCES) PYTHON_EXE=$(PYTHON_EXE) flow/scripts/handoff_write.sh $(HANDOFF_DIR)
+
+# READ-BACK
+# Every view of the hand-off is read in KLayout or in sta, one sta session
+# for each level, corner and mode. The logs go next to the hand-off.
+HANDOFF_LOGS    ?= $(dir $(HANDOFF_DIR:%/=%))handoff_readback
+HANDOFF_THREADS ?= 4
+
+handoff-readback:
+	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) HANDOFF_MODES="$(HANDOFF_MODES)" \
+	  flow/scripts/handoff_readback.sh $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_THREADS)
+
+# Each case in tests/cases/handoff_*.sed edits one file of a copy of the
+# hand-off, and the read-back must fail on it with the case's "Expected:"
+# lines.
+HANDOFF_CASES     = $(wildcard tests/cases/handoff_*.sed)
+HANDOFF_CASES_OUT ?= $(dir $(HANDOFF_DIR:%/=%))handoff_cases
+
+handoff-readback-cases:
+	@failed=""; \
+	for case in $(HANDOFF_CASES); do \
+	  FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) HANDOFF_MODES="$(HANDOFF_MODES)" flow/scripts/handoff_case.sh $$case $(HANDOFF_DIR) \
+	    $(HANDOFF_CASES_OUT)/$$(basename $$case .sed) $(HANDOFF_THREADS) || failed="$$failed $$case"; \
+	done; \
+	if [ -z "$(HANDOFF_CASES)" ]; then echo "no case in tests/cases/handoff_*.sed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "Hand-off cases failed:$$failed"; exit 1; fi
+
+# DOCUMENT TABLES
+# The chain table of the test note, from the chain lists that
+# make top-scan SCAN_STAGE_DB=6_final writes on the final databases. The
+# run names go into the table's title.
+DOC_TOP_RUN     ?= run 19
+DOC_CHANNEL_RUN ?= run 15
+
+.PHONY: doc-tables
+
+doc-tables:
+	mkdir -p doc/generated
+	tclsh doc/tools/chain_table.tcl $(SCAN_WORK)/channel/chains.tsv $(SCAN_WORK)/top/chains.tsv \
+	    "$(DOC_CHANNEL_RUN)" "$(DOC_TOP_RUN)" doc/generated/chain_table.rst

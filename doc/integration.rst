@@ -7,17 +7,43 @@ takes one decoded 4:4:4 stream at 1.188 GHz on its west edge and drives eight
 output comes from one instance of the hardened partition ``output_channel``
 (``u_channel0`` to ``u_channel7``). The DRAM controller's frame-buffer read
 bus passes through the core from west to east on its own clock, with two
-cycles of delay. The die is about 594 x 332 um. That figure is recomputed
-from the first placed partition and fixed at RTL freeze.
+cycles of delay.
 
 The behaviour at the ports is specified in the interface specification
 (*Interface of the down-converting core*), and the structure, floorplan and
-budgets in the plan (*Plan of the down-converting core*). These notes cover
-what the chip needs to place and connect the core.
+budgets in the plan (*Plan of the down-converting core*). The scan chains
+and the BIST report are described for test in *Scan chains and BIST
+results*. These notes cover what the chip needs to place and connect the
+core.
 
 Both levels are routed with their scan chains stitched and signed off: the
-partition in run 15, the top in run 19 after its ECO stage. The views below
-are those of these runs.
+partition in run 15, the top in run 19 after its ECO stage. The views and
+figures below are those of these runs.
+
+Outlines
+--------
+
+Both outlines are frozen since RTL freeze (plan, section Outlines at RTL
+freeze). Coordinates in these notes are in um from the lower-left corner of
+each level's die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Level
+     - Die
+     - Placement
+   * - core ``splitter_core``
+     - 577.476 x 330.48 um
+     - one instance in the chip
+   * - partition ``output_channel``
+     - 133.812 x 133.92 um (core 131.652 x 131.76 um inside a 1.08 um ring)
+     - ``u_channelk`` at (6.048 + 143.856k, 190.35) in R0 for k = 0 to 3,
+       ``u_channel(k+4)`` at (6.048 + 143.856k, 6.21) in MX
+
+The partitions stand 10.044 um apart, and the spine between the two rows
+runs from y = 140.13 to 190.35.
 
 Hand-off views
 --------------
@@ -28,6 +54,7 @@ the repository.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 25 55
 
    * - View
      - Levels
@@ -36,32 +63,72 @@ the repository.
      - partition, assembled core
      - the routed layout, with the partition's GDS merged into the core's
    * - LEF
-     - partition, core
-     - abstract with pins and blockages. The partition blocks M1 to M6, the
-       core M1 to M7 and its M8 and M9 power mesh
+     - partition
+     - abstract with pins, supply straps and blockages on M1 to M6
    * - Liberty
-     - partition, core
-     - timing models from the routed design with extracted parasitics, at
-       SS (0.63 V, 100 C) and FF
+     - partition
+     - timing models of the routed partition at SS, TT and FF
    * - Verilog netlist
      - partition, core
      - the final netlists with scan chains, SRAMs as ``fakeram_256x128``
    * - SPEF
      - partition, core
-     - extracted parasitics, maximum RC for SS and minimum RC for FF
+     - extracted parasitics for SS, TT and FF
    * - SDC
      - partition, core
      - one set of constraints per mode (``func``, ``mbist``, ``shift``),
        with the partition port budgets
 
-The SRAM has only a typical view, so its arcs carry a 10% derate in every
-corner. Timing figures that rest on it are estimates.
+No LEF or Liberty of the whole core is written. The chip places the core
+from its GDS and the pin table below, and times it from the core's netlist
+and SPEF, with the partition's Liberty views or its netlist and SPEF for
+the eight instances.
+
+Timing views and corners
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 30 38
+
+   * - Corner
+     - Conditions
+     - Used for
+     - Views
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold, with 5% OCV
+     - partition Liberty, SPEF of both levels
+   * - TT
+     - 0.70 V, 25 C
+     - power, IR drop, clock-pin slew
+     - partition Liberty, SPEF of both levels
+   * - FF
+     - 0.77 V, 0 C
+     - hold, with 5% OCV
+     - partition Liberty, SPEF of both levels
+   * - SRAM, all corners
+     - 0.70 V, 25 C only
+     - every corner, arcs derated by 10%
+     - the PDK's ``fakeram_256x128`` Liberty, typical only
+
+* The SRAM has only a typical view, so every figure that rests on an SRAM
+  arc (the partition's SRAM paths, its hold at the SRAM pins and the
+  SRAMs' share of power and IR drop) is an estimate.
+* The kit has one set of extraction rules, so the three SPEF files carry
+  the same wire resistance and capacitance (55.9 pF of wire at each corner
+  in the top, run 19). Only the cells change with the corner.
+* The partition's views are written from its routed database and SPEF, one
+  corner per session. Their input setup and hold arcs include the 5% OCV
+  derate. At FF each output arc takes its early arrival. The top applies its
+  own derates to the output arcs.
 
 Clocks, resets and test pins
 ----------------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
    * - Port
      - To provide
@@ -86,162 +153,266 @@ uncertainty of 3% of the period and 8 ps for hold. The jitter of each clock
 source, and in ``shift`` the skew between the two clock pins, must fit within
 them.
 
-Pins by edge
-------------
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
+The port budgets (plan, section Timing budgets) count from the mean clock
+arrival at the top's registers on each port's own clock. The chip's tree
+must therefore treat each clock pin as a sink with that insertion delay.
+
+We measured the arrival at the eight partition clock pins with sta on the
+top's final netlist and SPEF of run 19, with the partitions as their run 15
+timing views, under the ``func`` constraints with propagated clocks. The
+figures are late arrivals from the ``pix_clk`` pin with the 5% OCV derate
+(the early ones are about 12% lower). The other columns are read from the
+sign-off reports of run 19 (top) and run 15 (partition).
+
+.. list-table:: Clock arrival in ps
    :header-rows: 1
+   :widths: 10 24 12 18 18 18
+
+   * - Corner
+     - Partition ``pix_clk`` pins
+     - Spread
+     - Partition pin to its registers, mean
+     - Top ``pix_clk`` registers, mean
+     - Top ``bus_clk`` registers, mean
+   * - SS
+     - 421.5 to 440.7
+     - 19.3
+     - 213.4
+     - 639.6
+     - 320.3
+   * - TT
+     - 326.6 to 338.7
+     - 12.0
+     - 163.6
+     - 498.9
+     - 254.1
+   * - FF
+     - 267.8 to 287.2
+     - 19.5
+     - 137.0
+     - 420.8
+     - 218.5
+
+The top's tree is balanced so that the mean pin arrival plus the
+partition's own mean (644.3 ps at SS) comes close to the top's register
+mean. The sign-off held the port registers within 15.1 ps of the mean at
+the top and within 31.1 ps inside the partition.
+
+Pins
+----
+
+Every pin of the core is a signal pin on the die edge except the supplies,
+which are the M9 straps (see Power). Pin shapes are 0.024 x 0.192 um on M5,
+0.192 x 0.024 um on M4, 0.192 x 0.032 um on M6 and 0.032 x 0.256 um on M7
+(``flow/scripts/top_pins.tcl``).
+
+.. list-table:: Core pins (run 19)
+   :header-rows: 1
+   :widths: 14 40 14 24 8
 
    * - Edge
      - Ports
+     - Layer
+     - Position (um)
      - Pins
    * - west
-     - ``pix_clk``, ``bus_clk``, ``pix_rst_n``, ``bus_rst_n``
-     - 4
+     - ``pix_clk``, ``bus_clk``, ``pix_rst_n``, ``bus_rst_n``, ``rx_*``,
+       ``mbist_en``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
+       ``scan_out[3:0]``
+     - M4 and M6
+     - y 162.576 to 167.82
+     - 49
    * - west
-     - ``rx_data[29:0]``, ``rx_de``, ``rx_hsync``, ``rx_vsync``, ``rx_pkt``
-     - 34
-   * - west
-     - ``fb_in_data[287:0]``, ``fb_in_valid``
+     - ``fb_in_data[287:0]`` (bit 0 to the south), ``fb_in_valid``
+     - M4 and M6
+     - y 143.888 to 186.64
      - 289
-   * - west
-     - ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in[3:0]``,
-       ``scan_out[3:0]`` (the top's own chains)
-     - 11
-   * - north
-     - ``tx0_*`` to ``tx3_*`` (``txk_data[39:0]``, ``txk_valid``), each
-       above its partition, 0 to 3 from west to east
-     - 164
-   * - north, M7
-     - ``scan_in`` and ``scan_out`` bits 4p+4 to 4p+7 of partitions 0 to 3,
-       each above its partition's scan pin
-     - 32
-   * - south
-     - ``tx4_*`` to ``tx7_*``, each below its partition, 4 to 7 from west to
-       east
-     - 164
-   * - south, M7
-     - the same for partitions 4 to 7, below their partitions
-     - 32
-   * - east
-     - ``sts_data[15:0]``, ``sts_valid``, ``sts_ready``
-     - 18
    * - east
      - ``fb_out_data[287:0]``, ``fb_out_valid``
+     - M4 and M6
+     - y 145.68 to 179.984
      - 289
+   * - east
+     - ``sts_data[15:0]``, ``sts_valid``, ``sts_ready``
+     - M6
+     - y 180.24 to 184.592
+     - 18
+   * - north
+     - ``txk_data[39:0]``, ``txk_valid`` for k = 0 to 3
+     - M5
+     - x 67.548 to 81.036, plus 143.856k
+     - 164
+   * - north
+     - ``scan_in`` and ``scan_out`` bits 4p+4 to 4p+7 for p = 0 to 3
+     - M7
+     - ``scan_in`` x 72.912 to 73.808, ``scan_out`` x 74.064 to 74.96,
+       plus 143.856p, on the nearest M7 track (within 0.032 um)
+     - 32
+   * - south
+     - ``tx4_*`` to ``tx7_*``, each below its partition
+     - M5
+     - as the north row
+     - 164
+   * - south
+     - the scan bits of partitions 4 to 7
+     - M7
+     - as the north row
+     - 32
 
-The west and east pins lie within the spine's 50 um span where possible. At
-one pin every second track that span offers about 900 sites on M4 and M6,
-for 338 pins on the west edge and 307 on the east. The port budgets (input
-and output delays against the mean arrival of each port's own clock) are in
-the plan, section Timing budgets, and in the SDC.
+The west and east pins lie within the spine's span, alternating between M4
+and M6 from its centre outward. Each output's pins stand over (or under)
+the partition pins that drive them. The scan ports of a partition stand
+on M7 at the x of that partition's scan pins, and their wires cross the
+partition on M7, which the partitions leave free. (From the west edge, the wire to
+the far partitions was 560 um long and missed the scan ports' 30% budget in
+the functional modes by 161 ps in run 14.)
+
+The partition's signal pins, in R0 (``flow/scripts/channel_pins.tcl`` and
+the abstract of run 15), are all on M5:
+
+.. list-table:: Partition pins (run 15, R0)
+   :header-rows: 1
+   :widths: 16 44 24 16
+
+   * - Edge
+     - Ports
+     - Position (um)
+     - Pins
+   * - south (spine side)
+     - ``pix_clk``, ``pix_rst``, ``vin_*``, ``cfg_*``, ``mbist_*``,
+       ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - x 49.776 to 90.48
+     - 120
+   * - north (far side)
+     - ``vout_data[39:0]``, ``vout_valid``
+     - x 61.488 to 74.976
+     - 41
+   * - supplies
+     - ``VDD`` and ``VSS``, 25 horizontal M6 straps each, 0.288 um wide, from
+       x 1.08 to 132.732, every 5.4 um from y 1.833 (VDD) and 1.449 (VSS)
+     -
+     -
 
 Power
 -----
 
 The core has one supply, VDD, and ground, VSS. Supplies enter only through
-the top's M9. The M8 and M9 mesh (1.6 um straps every 8 um on each layer)
-is fed at bump sites on M9 40 um apart for each rail, in a checkerboard of
-120 VDD and 112 VSS sites whose coordinates ``signoff/bumps.py`` writes. The mesh reaches the M7 straps over the whole die, and those reach each
-partition's M6 straps, which are the partition's supply pins.
+the top's M9. The M8 and M9 mesh (1.6 um straps every 8 um on each layer,
+M9 running north-south) reaches the M7 straps over the whole die, and those
+reach each partition's M6 straps, which are the partition's supply pins.
 
-The static drop limit is 2% per rail from the bump to any cell, 1.5% in the
-top and 0.5% in the partitions. The top's share is analysed with each bump
-modelled as feed points across a 16 um pad, so the chip's bumps must land on
-these sites. The drop in the package and above the bumps is outside these
-2%. The pitch was tightened from about 50 um to 40 um for the drop, and the
-chip team must place the bumps on these sites.
+Supply bumps
+~~~~~~~~~~~~
 
-Scan chain order
-----------------
+The chip must land one bump of each rail on each site below, on the M9
+strap of that rail. These are the sites that the top's IR-drop analysis
+feeds (``signoff/bumps.py`` writes them), each modelled as 5 points across
+a 16 um pad. Each rail's bumps are 40 um apart in x and y, and the two rails
+form a checkerboard offset by about 20 um in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Rail
+     - Sites
+     - Pad centre x (um)
+     - Pad centre y (um)
+   * - VDD
+     - 120 (15 x 8)
+     - 10.28 + 40i, i = 0 to 14
+     - 15.08 + 40j, j = 0 to 7
+   * - VSS
+     - 112 (14 x 8)
+     - 31.08 + 40i, i = 0 to 13
+     - 35.08 + 40j, j = 0 to 7
+
+The 40 um pitch is a requirement on the chip, not a margin. In run 17 the
+top's drop was 1.57% with bumps 50 um apart and 1.55% at 45 um, both over
+its 1.5% share, and 1.39% at 40 um. A coarser or partly populated bump
+array must be analysed again. The drop in the package and above the bumps
+is outside these limits.
+
+IR drop
+~~~~~~~
+
+The static drop limit is 2% per rail from the bump to any cell. It is
+shared between the levels, 1.5% in the top and 0.5% in the partitions,
+because their drops add. Each figure is the sign-off's static analysis at TT with
+the workload power below and ideal supplies at the feed points (the bump
+sites for the top, the partition's M6 pins for the partition).
+
+.. list-table:: Worst static drop
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - partition (limit 0.5%)
+     - 0.302% (2.11 mV)
+     - 0.272% (1.91 mV)
+     - partition run 15
+   * - top (limit 1.5%)
+     - 1.39% (9.76 mV)
+     - 1.24% (8.69 mV)
+     - top run 19
+   * - sum (limit 2%)
+     - 1.70%
+     - 1.51%
+     -
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The core draws 242.1 mW at TT in ``func`` (top run 19 sign-off, with
+partition run 15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power (mW)
+   * - eight partitions, 28.26 each (run 15), of which 13.31 is the four
+       SRAMs
+     - 226.1
+   * - the top's own cells (clock tree 5.3)
+     - 16.0
+   * - total
+     - 242.1
+
+The figure assumes the following:
+
+* Activity from the testbench's ``workload`` run (seed 1), without cell
+  delays, so glitch power is left out: 3,800 ``pix_clk`` cycles at
+  0.842 ns, a 16 x 8 picture of random pixels in a 24 x 12 raster (DE high
+  in 44% of the cycles), the eight outputs in different formats and
+  settings and reprogrammed once, ``sts_ready`` high in 60% of the cycles,
+  and frame-buffer words of random data valid in 75% of the ``bus_clk``
+  cycles.
+* Each partition counts with the figure of its own sign-off run on the same
+  workload.
+* The SRAM's power is only what its typical Liberty gives, about 3.3 mW per
+  macro here, so the SRAM share is an estimate.
+
+A 4K120 raster keeps DE high in about 84% of its cycles, so the data-path
+share will be higher in use than in this workload.
+
+Scan and BIST
+-------------
 
 The core has 36 scan chains, shifted at 100 MHz with ``test_mode`` and
-``scan_en`` high. Each chain has its own ``scan_in`` and ``scan_out`` bit:
-the top's four chains on the west edge, and each partition's four on M7 on
-the north or south edge, right above or below that partition's scan pins,
-whose wires cross the partition on M7. (From the west edge, the wire to the
-far partitions was 560 um long and missed the scan ports' 30% budget in
-the functional modes.)
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``scan_in`` / ``scan_out`` bit
-     - Chain
-     - Clocks in the chain
-   * - 0 to 3
-     - the top's own chains 0 to 3
-     - ``pix_clk`` and ``bus_clk``
-   * - 4p+4 to 4p+7
-     - chains 0 to 3 of partition p (``u_channelp``), so bit 4p+4+c is
-       partition chain c
-     - ``pix_clk``
-
-* Chains are stitched by location after placement. The order of the flops
-  in each chain is written to the chain list with the netlist.
-* Every chain is within 10% of the longest chain at its level. A load takes
-  as many shift cycles as the longest of the 36 chains, expected to be a
-  partition chain of about 1,000 flops (an estimate until stitching).
-* The ASAP7 scan flop has only a QN output, so every flop inverts the bit
-  it passes on. The flop at position i from ``scan_in`` (counting from 1)
-  holds the shifted-in bit inverted i-1 times, and a chain of n flops
-  inverts from ``scan_in`` to ``scan_out`` when n is odd. The chain list
-  gives each flop's polarity for pattern generation.
-* Each top chain starts on ``pix_clk`` flops and passes, through a lockup
-  latch that is transparent while ``pix_clk`` is low, to ``bus_clk`` flops,
-  on which it ends, so ``scan_out[3:0]`` are timed against ``bus_clk``. The
-  latch does not invert. Partition chains have one clock and no lockup
-  latch.
-* In ``test_mode`` the SRAMs are disabled and bypassed, and the clock gates
-  are open.
-
-BIST result format
-------------------
-
-``mbist_en`` rising starts a March C- test of all 32 SRAMs together. The
-timing of a run and the bit layout of the result words are given in the
-interface specification, sections BIST and Status stream.
-
-The report is 32 result words (status words with [15:14] = 01), one per
-macro, in macro order. The macro number is
-
-    macro = 4 x output + bank
-
-where output k is the partition ``u_channelk`` that drives ``txk_*``, and
-bank b is SRAM b of that partition's line buffer (0 to 3). Macros 0 to 15
-are therefore in the north row and 16 to 31 in the south row. The address
-in a failing word is the 8-bit word address inside that SRAM at which the
-first failing read of the run occurred. Because two March elements run
-downwards, it is not always the lowest failing address.
-
-To read a report:
-
-1. Take status words until 32 result words have arrived. Measurement,
-   packet error and lost-measurement words may come before the report, and
-   are not part of it.
-2. If an event word with the BIST abort bit (event kind 01, bit 2) came
-   before the result words, the run was left before the March ended. The
-   report then marks every macro without a latched failure as failed at
-   address 8'hFF, and the whole run must be repeated.
-3. Otherwise a word with the fail bit clear means the macro passed, and a
-   word with it set gives the first failing address.
-
-The run passes when all 32 words have the fail bit clear and no abort event
-came before them. Some example words:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Meaning
-   * - 16'h4000
-     - macro 0 (output 0, bank 0) passed
-   * - 16'h4B17
-     - macro 5 (output 1, bank 1) failed, first at address 8'h17
-   * - 16'h7E00
-     - macro 31 (output 7, bank 3) passed
-   * - 16'h1004
-     - event word, BIST run aborted
-
-Outputs are disabled from entry until the first steady output frame after
-``mbist_en`` falls, so the chip should not expect video during a run.
+``scan_en`` high: four of the top's own on ``scan_in[3:0]`` and
+``scan_out[3:0]`` at the west edge, and four per partition on the M7 pins
+above or below it. ``mbist_en`` rising starts a March C- test of all 32
+SRAMs together, whose report of 32 status words arrives within 2,640
+cycles. The chain table, the polarity of the flops, the static pins, the
+run time, the macro numbering and the result word are given in *Scan chains
+and BIST results*. The outputs carry no video from BIST entry until the
+first steady output frame after ``mbist_en`` falls, so the chip should not
+expect video during a run.
