@@ -84,6 +84,9 @@ if (( views )); then
     judged=$([ "$corner" = SS ] && echo setup || echo hold)
     awk -F '\t' -v mode="$mode" -v corner="$corner" -v judged="$judged" '
       NR == FNR { setup[$1] = $2; hold[$1] = $3; next }
+      # The clock pin is left out: flat, the slack through it is that of every
+      # path inside the partition.
+      $1 ~ /\/pix_clk$/ { next }
       {
         pins++
         if (!($1 in setup)) { missing++; next }

@@ -52,7 +52,8 @@ set out [open $::env(FLAT_PINS) w]
 set count 0
 foreach cell [lsort -dictionary [lmap cell [get_cells -filter "ref_name == output_channel"] { get_full_name $cell }]] {
   foreach pin [get_pins $cell/*] {
-    if { [get_property $pin direction] ni {input output} } {
+    # The views list the supply pins VDD and VSS as inputs without arcs.
+    if { [get_property $pin direction] ni {input output} || [get_name $pin] in {VDD VSS} } {
       continue
     }
     set values {}

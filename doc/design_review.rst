@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before any design work by working concrete cases
 through it, step by step, and recomputing its budgets. Each row below is a
 fault shown by such a case. Rows R1 to R13 were found in that review and
-rows S1 to S5 in a second reading of the corrected plan. The plan
+rows S1 to S5 in a second reading of the corrected plan. Rows H1 to H8
+come from closing the seams between the two levels after both were signed
+off alone: flat timing, the partition's budgets in its eight placements,
+the partition's views against its layout, and the tests. The plan
 (*Plan of the down-converting core*) and the interface specification
 (*Interface of the down-converting core*) carry every fix.
 
@@ -200,3 +203,92 @@ yet.
      - Each output keeps a sticky error flag, the last code and a saturating
        count outside the FIFO. The parser never waits for the status stream.
      - ``sts_stall``
+   * - H1
+     - The flat check printed the top's port paths but did not judge them,
+       because its budgets counted from the mean clock arrival over the
+       registers of both levels. ``scan_in[2]`` read -15.0 ps of hold there
+       on run 19.
+     - high
+     - The flat run narrows the signoff helper's register list to the top's
+       own registers, as the top's sign-off sees them, and judges every path
+       in every mode at SS and FF. The remaining port miss (hold into
+       ``tx6_data[38]``, -1.2 ps) came from the partition's fast view (H4).
+     - ``check-flat-timing`` on run 20; cases ``check_flat_output_budget``
+       and ``check_flat_period``
+   * - H2
+     - In ``mbist`` and ``shift`` the registers behind a clock gate whose
+       enable the mode holds at 1 got no clock edge in sta: the kit's ICGx1
+       has fall-only arcs under conditions, and a true condition disables
+       its unconditioned arc. 1,920 and 5,696 endpoints were unconstrained
+       on run 19, among them every collar compare register and every chain
+       crossing the boundary in ``shift``.
+     - high
+     - The flat run reads copies of the sequential libraries without the
+       conditional GCLK arcs, and fails on any unclocked register or
+       unconstrained endpoint.
+     - ``check-flat-timing``; case ``check_flat_stopped_clock``
+   * - H3
+     - Nothing judged whether the partition's port budgets hold in its
+       eight placements.
+     - high
+     - A flat check per copy against each copy's own reference register.
+       It finds hold misses at FF on every switching ``vout`` pin and on
+       ``mbist_result_*`` of four copies, because the top's registers are
+       clocked 30 to 100 ps after the partitions' reference registers at FF
+       (run 19). Open, listed in signoff/pending.
+     - ``check-partition-budgets``; case ``check_partition_budgets_share``
+   * - H4
+     - The partition's views were optimistic against its layout: late
+       clock-to-output arcs at FF, no derates in the input checks, the SDC's
+       4 fF load kept in the output tables, a weak top driver at the clock
+       pin, and input checks taken with sharp edges where the top drove
+       300 ps. The top's sign-off read +9.2 ps of hold where flat timing
+       read +0.8 ps.
+     - high
+     - The views are corrected in the session that writes them (derated input
+       checks, early arcs at FF, no load, a 60 ps max_transition on every
+       data input with the slow view's checks taken at it), and each
+       partition clock pin gets a strong driver.
+     - ``check-partition-view`` (0.0 ps optimism at SS setup and FF hold),
+       and the views against flat timing in ``check-flat-timing`` on run 20
+   * - H5
+     - The BIST select's change was timed in no mode. Timed flat, its first
+       cycle misses setup by 112.2 ps at SS through the partition's change
+       detector into ``sram_ce`` (run 19), and four partition pins see up to
+       364 ps of slew.
+     - high
+     - Open, listed in signoff/pending. Both levels hold the select by case
+       analysis, so neither flow times that path; registering the select
+       at each partition pin is the planned fix.
+     - ``check-select-timing`` with ``select.sdc`` (16-cycle exception with
+       the collar's hold-window assertion as its proof); case
+       ``check_select_timing_no_hold``
+   * - H6
+     - The tree builder's leaf buffers were legalized outside the stations'
+       and BIST controller's regions; the ECO's hold repair estimated its new
+       nets by wire load (run 19 round 1: -52.6 ps of setup); three hold
+       buffers on ``sts_ready`` stayed though hold did not need them.
+     - medium
+     - Clock buffers join their loads' region in the tree stage; the ECO
+       re-times touched nets on global-route parasitics and removes hold
+       buffers that cost setup.
+     - run 20's tree and ECO stages (``runs/hierarchy_closure_run20.rst``)
+   * - H7
+     - Partition mutants 17 (a power-only clock-gate enable), 18 (a Booth
+       bit) and 19 (an extra SRAM read) and top control mutant 104
+       survived, and the partition's own bench caught only 23 of 30.
+     - medium
+     - The SRAM model flags repeated reads, and ``bist_fault`` and
+       ``bist_rerun`` abort at the boundaries that the specification now
+       states. Mutant 18 is equivalent (an ABC proof of the matrix).
+     - ``make function-channel``, ``make function-top``: 26 of 30 by the
+       top bench alone, 20 of 20 top control mutants
+   * - H8
+     - A BIST run aborted 18 to 20 cycles after ``mbist_en`` rises, with no
+       reset since the previous run, reports the previous run's failure
+       addresses instead of 8'hFF: the clear has been sent, but the
+       collars' compare clock stops before it arrives.
+     - low
+     - Open. The specification's "unless a failure was already latched"
+       does not settle the case, and the model expects 8'hFF.
+     - none yet (found by a probe run of the bench)
