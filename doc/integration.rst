@@ -16,9 +16,11 @@ and the BIST report are described for test in *Scan chains and BIST
 results*. These notes cover what the chip needs to place and connect the
 core.
 
-Both levels are routed with their scan chains stitched and signed off: the
-partition in run 15, the top in run 19 after its ECO stage. The views and
-figures below are those of these runs.
+Both levels are routed with their scan chains stitched, and each passed
+the sign-off command in run 20 (the partition identical to run 15, the top
+after its ECO stage). Three own checks across the levels are still open
+(see the README), so the core is not signed off. The views and figures
+below are those of run 20 unless a row names another run.
 
 Outlines
 --------
@@ -117,7 +119,7 @@ Timing views and corners
   SRAMs' share of power and IR drop) is an estimate.
 * The kit has one set of extraction rules, so the three SPEF files carry
   the same wire resistance and capacitance (55.9 pF of wire at each corner
-  in the top, run 19). Only the cells change with the corner.
+  in the top, run 20). Only the cells change with the corner.
 * The partition's views are written from its routed database and SPEF, one
   corner per session. Their input setup and hold arcs include the 5% OCV
   derate. At FF each output arc takes its early arrival. The top applies its
@@ -161,11 +163,11 @@ arrival at the top's registers on each port's own clock. The chip's tree
 must therefore treat each clock pin as a sink with that insertion delay.
 
 We measured the arrival at the eight partition clock pins with sta on the
-top's final netlist and SPEF of run 19, with the partitions as their run 15
+top's final netlist and SPEF of run 20, with the partitions as their run 20
 timing views, under the ``func`` constraints with propagated clocks. The
 figures are late arrivals from the ``pix_clk`` pin with the 5% OCV derate
 (the early ones are about 12% lower). The other columns are read from the
-sign-off reports of run 19 (top) and run 15 (partition).
+sign-off reports of run 20 (top) and run 15 (partition).
 
 .. list-table:: Clock arrival in ps
    :header-rows: 1
@@ -178,27 +180,27 @@ sign-off reports of run 19 (top) and run 15 (partition).
      - Top ``pix_clk`` registers, mean
      - Top ``bus_clk`` registers, mean
    * - SS
-     - 421.5 to 440.7
-     - 19.3
+     - 419.2 to 432.9
+     - 13.7
      - 213.4
-     - 639.6
-     - 320.3
+     - 622.8
+     - 317.0
    * - TT
-     - 326.6 to 338.7
-     - 12.0
+     - 321.7 to 344.9
+     - 23.3
      - 163.6
-     - 498.9
-     - 254.1
+     - 485.1
+     - 253.2
    * - FF
-     - 267.8 to 287.2
-     - 19.5
+     - 266.7 to 296.5
+     - 29.8
      - 137.0
-     - 420.8
-     - 218.5
+     - 409.1
+     - 219.1
 
 The top's tree is balanced so that the mean pin arrival plus the
 partition's own mean (644.3 ps at SS) comes close to the top's register
-mean. The sign-off held the port registers within 15.1 ps of the mean at
+mean. The sign-off held the port registers within 37.0 ps of the mean at
 the top and within 31.1 ps inside the partition.
 
 Pins
@@ -209,7 +211,7 @@ which are the M9 straps (see Power). Pin shapes are 0.024 x 0.192 um on M5,
 0.192 x 0.024 um on M4, 0.192 x 0.032 um on M6 and 0.032 x 0.256 um on M7
 (``flow/scripts/top_pins.tcl``).
 
-.. list-table:: Core pins (run 19)
+.. list-table:: Core pins (run 19; run 20 places them with the same script, not compared)
    :header-rows: 1
    :widths: 14 40 14 24 8
 
@@ -360,7 +362,7 @@ sites for the top, the partition's M6 pins for the partition).
    * - top (limit 1.5%)
      - 1.39% (9.76 mV)
      - 1.24% (8.69 mV)
-     - top run 19
+     - top run 20
    * - sum (limit 2%)
      - 1.70%
      - 1.51%
@@ -369,7 +371,7 @@ sites for the top, the partition's M6 pins for the partition).
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core draws 242.1 mW at TT in ``func`` (top run 19 sign-off, with
+The core draws 242.3 mW at TT in ``func`` (top run 20 sign-off, with
 partition run 15).
 
 .. list-table::
@@ -382,9 +384,9 @@ partition run 15).
        SRAMs
      - 226.1
    * - the top's own cells (clock tree 5.3)
-     - 16.0
+     - 16.2
    * - total
-     - 242.1
+     - 242.3
 
 The figure assumes the following:
 

@@ -4,7 +4,7 @@ Scan chains and BIST results
 ``splitter_core`` has 36 scan chains, four of its own and four in each of
 the eight ``output_channel`` partitions, and one March C- BIST that tests
 all 32 SRAMs together and reports on the status stream. The figures come
-from the final databases of top run 19, which holds partition run 15.
+from the final databases of run 20 (the partition is identical to run 15).
 
 Scan chains
 -----------
@@ -20,8 +20,8 @@ north edge for partitions 0 to 3 and the south edge for 4 to 7.
   flops, then through its lockup latch ``scan_lockup_k`` (transparent while
   ``pix_clk`` is low) to ``bus_clk`` flops, so ``scan_out[3:0]`` are
   launched by ``bus_clk``. The latch covers the difference of the trees: at
-  SS the mean clock arrival is 639.6 ps on ``pix_clk`` and 320.3 ps on
-  ``bus_clk`` (run 19 sign-off).
+  SS the mean clock arrival is 622.8 ps on ``pix_clk`` and 317.0 ps on
+  ``bus_clk`` (run 20 sign-off).
 * ``SDFHx1`` has only a QN output. The flop at position i from
   ``scan_in`` (counting from 1) holds the ``scan_in`` bit inverted i-1
   times. Each chain ends in an inverter when its flop count is odd and in a
@@ -40,9 +40,9 @@ where the flop holds the ``scan_in`` bit inverted) into ``build/scan/top``
 and ``build/scan/channel``. In the top's list a partition chain is one line
 (``u_channel2 chain 1``) at its entry. Its flops follow in the order of the
 partition's list, and their polarity is the partition's plus the entry
-line's (0 in run 19), modulo 2. ``make doc-tables`` writes the table above
+line's (0 in run 20), modulo 2. ``make doc-tables`` writes the table above
 from the two ``chains.tsv`` files. ``make scan-shift SCAN_STAGE_DB=6_final`` flushes every chain in
-simulation, and passed on the final netlists of run 19.
+simulation, and passed on the final netlists of run 20.
 
 Shift
 ~~~~~
@@ -78,7 +78,7 @@ in shift it follows the chain data whatever ``mbist_en`` does, and
 ``test_mode`` keeps the SRAMs disabled meanwhile. The shift simulation
 drives ``mbist_en``, the resets and the functional inputs at random.
 
-In the run 19 sign-off the ``shift`` mode met setup and hold at SS, TT and
+In the run 20 sign-off the ``shift`` mode met setup and hold at SS, TT and
 FF, with 4.0 ns of setup slack at worst (SS, half a cycle from
 ``scan_lockup_2`` into the east bus station). Capture (``test_mode`` high,
 ``scan_en`` low) is not one of the timed modes, so capture at speed is not
@@ -109,7 +109,7 @@ until the first steady output frame after ``mbist_en`` falls.
        (specified bound, and the BIST time itself at most 2,620)
      - at most 2,640
    * - the same, measured by the testbench (``bist_fault``,
-       ``bist_rerun``) on the RTL and the final netlist of run 19
+       ``bist_rerun``) on the RTL and the final netlist of run 20
      - 2,597
 
 ``mbist_en`` may fall once the first result word has arrived. If it falls
@@ -163,8 +163,8 @@ the run passes when all 32 fail bits are clear.
    * - 16'h5B5A
      - macro 13 (output 3, bank 1) failed, first at address 8'h5A. The
        testbench run ``bist_fault`` inverts bit 77 of word 90 of that SRAM
-       on every read, and received this word from the final netlist of
-       run 19.
+       on every read and expects this word. The run passes on the RTL and
+       in the sign-off's gate-level runs of run 20.
    * - 16'h7E00
      - macro 31 (output 7, bank 3) passed
    * - 16'h1004, then 16'h41FF

@@ -255,6 +255,30 @@ is that of the propagated tree with extracted parasitics.
      - 2,139
      - (not a target)
      - top_signoff_run19
+   * - 20
+     - partition
+     - 3,374 in chains
+     - 131.7 x 131.8
+     - routed; whole sign-off run: PASS
+     - +62.1 at sign-off
+     - 0
+     - +3.8 at sign-off
+     - 0 DRC
+     - 3,296
+     - 51.8%
+     - hierarchy_closure_run20 (identical to run 15)
+   * - 20
+     - top
+     - 1,937 register clock pins
+     - 575.3 x 328.3
+     - routed, two-round ECO stage; whole sign-off run: PASS
+     - +29.9 routed; +15.0 after the ECO; +14.6 at sign-off
+     - 0
+     - -11.0 routed; +10.2 after the ECO; +8.5 at sign-off
+     - 0 DRC
+     - 2,221
+     - (not a target)
+     - hierarchy_closure_run20
 
 Run 3 is the partition from which the top's abstract was written for run 5.
 Run 4 used the abstract of run 2, and had floating supply pins on the
@@ -296,3 +320,11 @@ each corner reading its own extracted parasitics and the SDC read after
 them. Run 14 is the top from synthesis on the current RTL with the views
 of partition run 13. Its row gives the global router's estimates, because
 detailed routing had not ended when the row was written.
+
+Run 20 is both levels built again with the corrected partition views, the
+top's strong clock-pin drivers and region-bound tree buffers, and the ECO
+stage that re-times on global-route parasitics (``hierarchy_closure_run20``).
+The partition's netlist and DEF equal run 15's. The top's first sign-off
+missed setup by 23.6 ps on three scan input paths, which the flow SDC had
+not budgeted; its ECO stage was run again with the corrected SDC, and that
+database is the one signed off. Its layout is ``top_route.png``.

@@ -26,10 +26,42 @@ prints ``ERROR`` and fails the check.
        each SRAM's inputs and from its ``rd_out`` to the first flop. An SRAM
        input other than the clock with no timed path fails.
    * - ``check-flat-timing``
-     - ``checks/flat_timing.sh`` running ``checks/flat_timing.tcl`` (sta)
-     - Setup and hold slack of both levels linked flat, the partition netlist
-       standing for all eight instances, in ``func``, ``mbist`` and ``shift``
-       at SS and FF. One sta session per mode and corner, four at a time.
+     - ``checks/flat_timing.sh`` running ``checks/flat_timing.tcl`` and
+       ``checks/top_views.tcl`` (sta)
+     - Setup and hold slack of every path of both levels linked flat, the
+       partition netlist standing for all eight instances, in ``func``,
+       ``mbist`` and ``shift`` at SS and FF, with the port budgets counted
+       from the top's own registers. Any unclocked register or unconstrained
+       endpoint fails. At every partition pin, the top's own timing through
+       the partition's views may read at most 2 ps more slack than flat
+       timing (setup at SS, hold at FF).
+   * - ``check-partition-budgets``
+     - ``checks/partition_budgets.sh`` running ``checks/partition_budgets.tcl``
+       (sta)
+     - Flat, in ``func`` and ``mbist``: at SS every input pin of each of the
+       eight copies is reached within the top's 65% of the period, and every
+       output pin is captured within it, counted from that copy's own
+       reference register as the partition's SDC counts; at FF the top meets
+       the partition's ``-min 0`` on both sides.
+   * - ``check-partition-view``
+     - ``checks/partition_view.sh`` running ``checks/partition_view.tcl``
+       (sta)
+     - The partition's views against its routed netlist and SPEF, pin by
+       pin in ``func``: the view may read at most 1 ps more slack than the
+       layout (setup at SS, hold at FF).
+   * - ``check-select-timing``
+     - ``checks/select_timing.tcl`` with ``constraints/splitter_core/select.sdc``
+       (sta)
+     - The BIST select timed flat without case analysis: 16 cycles to the
+       collar registers (hold at 15), one cycle through the change detector,
+       setup at SS and hold at FF, and the slew on its tree against each
+       pin's limit.
+   * - ``bist-netlist``
+     - ``tests/bist_netlist/run.sh`` with ``bist_netlist_tb.sv`` (Icarus)
+     - BIST on the top's final netlist with the partition's in all eight
+       places: with idle video all 32 macros pass, and with one corrupted
+       bit exactly that macro fails at its address. Every result word is
+       compared with the report that the interface specification gives.
    * - ``check-four-state``, ``check-four-state-netlist``
      - ``checks/four_state/run.sh`` with ``four_state_tb.sv`` (Icarus)
      - No control output (``tx*_valid``, ``sts_valid``, ``fb_out_valid``, and
@@ -52,6 +84,11 @@ Notes on the checks
 
 * The flat run adds the SRAM's 10% derate, which only the partition's SDC
   sets, because the top's SDC never sees the macro.
+* The kit's clock gate has fall-only arcs under ``ENA + !ENA*SE`` and
+  ``!ENA*!SE`` beside its unconditioned arc, and sta disables the
+  unconditioned one where a mode holds a condition true, so no rising edge
+  passes. The flat run reads run-time copies of the sequential libraries
+  without those conditional arcs (``runs/hierarchy_closure_run20.rst``).
 * The top's case analysis on ``u_channel*/mbist_en`` names a hierarchical
   pin in the flat netlist. We read the logic values inside ``u_channel0``
   and found that sta carries the constant to the collar gates (0 in
@@ -70,6 +107,51 @@ Notes on the checks
   every RTL construct without a warning.
 * Clock-path slew: no SDC in ``constraints/`` sets ``set_max_transition
   -clock_path``, so that check does not apply and there is no script.
+
+Results on run 20
+-----------------
+
+On run 20's final databases (top after its second ECO run, commit
+40ae613; partition identical to run 15), each check run by its make
+target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-slvt``
+     - PASS: top 1.2% of 15,036 cells, partition 0.3%
+   * - ``check-sram-slack``
+     - PASS: into the pins +412.7 ps, read data +456.8 ps at worst
+   * - ``check-flat-timing``
+     - FAIL: every path passes (setup +29.9 ps, hold +3.8 ps), every
+       register is clocked and no endpoint is unconstrained in any mode;
+       through the views, hold at FF reads at most 1.8 ps more slack than
+       flat, and setup at SS 4.0 ps at ``u_channel7/mbist_result_addr[11]``
+       against 2 ps allowed
+   * - ``check-partition-budgets``
+     - FAIL: hold at FF down to -19.8 ps on ``vout`` pins and -31.3 ps on
+       ``mbist_result_*``; setup at SS -16.4 ps on ``scan_out`` and
+       -11.5 ps on ``mbist_result_addr``; configuration pins pass everywhere
+   * - ``check-partition-view``
+     - PASS: 0.0 ps of optimism for setup at SS and hold at FF at every pin
+   * - ``check-select-timing``
+     - FAIL: setup at SS -140.7 ps on 48 endpoints through ``sram_hold``;
+       the 16-cycle paths, hold at FF (+61.5 ps) and slew (188.8 ps against
+       320 ps) pass
+   * - ``check-four-state``, ``check-four-state-netlist``
+     - PASS
+   * - ``check-floorplan-routed``
+     - PASS: top chains 484, 483, 482 and 484 flops
+   * - ``bist-netlist``
+     - PASS: with idle video all 32 result words as expected; with bit 101
+       of address 173 of macro 22 (``u_channel5``, bank 2) corrupted, all 32
+       words as expected (macro 22 failed at address 173, the other 31
+       passed); first word 2,596 edges after ``mbist_en`` rises
+   * - ``make scan-shift SCAN_STAGE_DB=6_final``
+     - PASS: all 36 chains, every partition chain through the partition's
+       final netlist inside the top's
 
 Results on the final databases
 ------------------------------

@@ -19,17 +19,17 @@ splitter_core,bench_latency_over_line_cycles,26
 splitter_core,bench_latency_spread_cycles,0
 splitter_core,bench_mbist_cycles,2597
 splitter_core,bench_pixels_per_cycle,1
-splitter_core,cell_area_um2,2139.4
+splitter_core,cell_area_um2,2221.07
 splitter_core,core_area_um2,188888
 splitter_core,die_area_um2,190844
 splitter_core,excepted_endpoints,34
 splitter_core,exceptions,18
-splitter_core,hold_slack_ns,0.00921
+splitter_core,hold_slack_ns,0.008481
 splitter_core,latency_spread_between_runs,0
 splitter_core,max_delays_ns,11.8417
 splitter_core,period_ns,0.8417
-splitter_core,power_mw,242.104
-splitter_core,setup_slack_ns,0.011807
+splitter_core,power_mw,242.267
+splitter_core,setup_slack_ns,0.014608
 splitter_core,synth_cells,9468
 splitter_core,timed_endpoints,15276
-splitter_core,wire_length_um,364851
+splitter_core,wire_length_um,364367
