@@ -280,7 +280,7 @@ yet.
      - medium
      - The SRAM model flags repeated reads, and ``bist_fault`` and
        ``bist_rerun`` abort at the boundaries that the specification now
-       states. Mutant 18 is equivalent (an ABC proof of the matrix).
+       states. Mutant 18 was reported equivalent by an ABC equivalence run on the matrix, which is not committed.
      - ``make function-channel``, ``make function-top``: 26 of 30 by the
        top bench alone, 20 of 20 top control mutants
    * - H8

@@ -180,3 +180,22 @@ Not read or not checked
 * The partition's Liberty views list VDD and VSS as plain inputs, and their
   area (8,799 um2) is the cells' area, not the outline. The read-back
   accepts exactly these two extra pins.
+
+Run 20
+------
+
+``make handoff`` and ``make handoff-readback`` with the default folders
+wrote and read the views of run 20 (top after its second ECO run, commit
+40ae613; partition identical to run 15). The partition's views, both GDS
+files (eight placements of ``output_channel``, 32 of ``fakeram_256x128``),
+the netlists and every SDC by mode read back as before. The read-back
+failed on the top's SPEF at all three corners::
+
+    FAIL build/handoff/splitter_core/splitter_core_SS.spef has no parasitics for 4 of its driven nets, first wire8891/Y wire8896/Y wire8897/Y wire8907/Y
+    HANDOFF READBACK FAIL
+
+Those four clock buffers drive nothing. The tree stage's stray-register
+move took every register off ``wire8896`` and ``wire8897`` (its log names
+each move), and ``wire8891`` and ``wire8907`` were left without a load
+behind them, so extraction gives their nets nothing. The miss stands in
+``signoff/pending``. The read-back cases were not run again on run 20.

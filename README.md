@@ -15,7 +15,7 @@ the die on its own clock. It is built in ASAP7 with OpenROAD-flow-scripts.
 ## Status
 
 The design is not signed off. Both levels pass the `signoff` command, but
-two of the project's own checks across the hierarchy fail, and they stand
+four of the project's own checks fail, and they stand
 in `signoff/pending` with their figures and causes:
 
 - `select_timing`: the first cycle after a change of the BIST select misses
@@ -32,6 +32,9 @@ in `signoff/pending` with their figures and causes:
 - `flat_timing`: at one partition pin the top's timing through the slow
   view reads 4.0 ps more setup slack than flat timing, against the 2 ps
   allowed. Every other item of the flat run passes.
+- `handoff_readback`: four clock buffers of the top drive nothing (left by
+  the tree stage's stray-register move), so their nets have no parasitics
+  and the read-back of the top's SPEF fails. Every other view read back.
 
 Run 20 built both levels from the committed scripts: the partition from
 synthesis to its views and the top from synthesis to routing with those of
@@ -87,7 +90,7 @@ Closed:
 - Every register clocked and every endpoint constrained in the flat run of
   both levels in every mode.
 - Scan shift through all 36 chains and BIST on the assembled final
-  netlists; the hand-off views written and read back (`runs/handoff.rst`).
+  netlists; the hand-off views written (`runs/handoff.rst`).
 
 Open and weak points:
 
@@ -114,8 +117,8 @@ Open and weak points:
   synthesis on.
 - A BIST run aborted 18 to 20 cycles after `mbist_en` rises, with no reset
   since the previous run, reports the previous run's failure addresses
-  instead of 8'hFF (design review H8). Partition mutants 18 (equivalent by
-  an ABC proof of the matrix), 90 and 100 (encoder clock-gate enables,
+  instead of 8'hFF (design review H8). Partition mutants 18 (reported
+  equivalent by an ABC equivalence run on the matrix that is not committed), 90 and 100 (encoder clock-gate enables,
   invisible at the ports on legal rasters) and 109 (a reset that only
   clears state within three cycles) survive the top bench; 6, 8 and 11 are
   caught only by the partition bench.
