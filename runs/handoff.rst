@@ -196,6 +196,6 @@ failed on the top's SPEF at all three corners::
 
 Those four clock buffers drive nothing. The tree stage's stray-register
 move took every register off ``wire8896`` and ``wire8897`` (its log names
-each move), and ``wire8891`` and ``wire8907`` were left without a load
-behind them, so extraction gives their nets nothing. The miss stands in
+each move). ``wire8891`` and ``wire8907`` are without loads too, which is
+not yet traced. Extraction gives their nets nothing. The miss stands in
 ``signoff/pending``. The read-back cases were not run again on run 20.
