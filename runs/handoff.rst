@@ -195,7 +195,7 @@ failed on the top's SPEF at all three corners::
     HANDOFF READBACK FAIL
 
 Those four clock buffers drive nothing. The tree stage's stray-register
-move took every register off ``wire8896`` and ``wire8897`` (its log names
-each move). ``wire8891`` and ``wire8907`` are without loads too, which is
-not yet traced. Extraction gives their nets nothing. The miss stands in
+move took every register off all four (its log names each move:
+``u_bus_station_west/out_data[198]`` was the only load of ``wire8891``).
+Extraction gives their nets nothing. The miss stands in
 ``signoff/pending``. The read-back cases were not run again on run 20.

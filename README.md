@@ -32,8 +32,8 @@ in `signoff/pending` with their figures and causes:
 - `flat_timing`: at one partition pin the top's timing through the slow
   view reads 4.0 ps more setup slack than flat timing, against the 2 ps
   allowed. Every other item of the flat run passes.
-- `handoff_readback`: four clock buffers of the top drive nothing (two of
-  them emptied by the tree stage's stray-register move, two not yet traced), so their nets have no parasitics
+- `handoff_readback`: four clock buffers of the top drive nothing (the tree
+  stage's stray-register move took their registers away), so their nets have no parasitics
   and the read-back of the top's SPEF fails. Every other view read back.
 
 Run 20 built both levels from the committed scripts: the partition from
