@@ -13,6 +13,7 @@ export TMPDIR := /tmp
 
 include flow/Makefile.flow
 include checks/Makefile.checks
+include doc/tools/Makefile.doc
 
 RTL_COMMON  := $(shell cat rtl/files_common.f)
 RTL_CHANNEL := $(shell cat rtl/files_channel.f)
@@ -89,21 +90,35 @@ test:
 # Every level from a clean checkout to GDS, then the command at each level,
 # the own checks and the shift simulation on the final netlists. It takes
 # hours and runs outside CI.
-.PHONY: signoff signoff-channel signoff-top handoff
+.PHONY: signoff signoff-channel signoff-top channel-build handoff
 
-signoff: signoff-channel signoff-top
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory scan-shift SCAN_STAGE_DB=6_final
+# The partition's sign-off run goes side by side with the top's flow,
+# which needs only the partition's views. Every step runs even when one
+# before it fails, and the target fails at the end. A release passes
+# SIGNOFF_FLAGS="--release --record".
+signoff:
+	$(MAKE) --no-print-directory channel-build
+	status=0; \
+	$(SIGNOFF) run signoff/output_channel.toml -j 6 $(SIGNOFF_FLAGS) > $(BUILD)/signoff_output_channel.log 2>&1 & \
+	channel=$$!; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	wait $$channel || status=1; \
+	tail -n 3 $(BUILD)/signoff_output_channel.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE_DB=6_final || status=1; \
+	exit $$status
 
-signoff-channel:
+channel-build:
 	$(MAKE) --no-print-directory channel-synth channel-floorplan channel-place channel-cts \
 	    channel-grt channel-route channel-finish channel-views
-	$(SIGNOFF) run signoff/output_channel.toml -j $(JOBS)
+
+signoff-channel: channel-build
+	$(SIGNOFF) run signoff/output_channel.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
 	$(MAKE) --no-print-directory top-views top-synth top-floorplan top-place top-cts \
 	    top-grt top-route top-final top-eco
-	$(SIGNOFF) run signoff/splitter_core.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/splitter_core.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both
@@ -157,8 +172,8 @@ handoff-readback-cases:
 # The chain table of the test note, from the chain lists that
 # make top-scan SCAN_STAGE_DB=6_final writes on the final databases. The
 # run names go into the table's title.
-DOC_TOP_RUN     ?= run 19
-DOC_CHANNEL_RUN ?= run 15
+DOC_TOP_RUN     ?= run 21
+DOC_CHANNEL_RUN ?= run 21
 
 .PHONY: doc-tables
 

@@ -251,7 +251,6 @@ set_propagated_clock [all_clocks]
 
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports mbist_en]
 
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

@@ -125,69 +125,90 @@ if { [llength $select_registers] == 0 } {
 }
 puts "select registers: [join [lmap cell $select_registers { get_full_name $cell }] {, }]"
 
+# PARTITION SELECT REGISTERS
+# Each partition registers the select at its pin, and that register alone
+# drives the collars and the change detector.
+set select_outputs {}
+set partition_registers {}
+foreach channel $channels {
+  set loads [get_fanout -from [get_pins $channel/mbist_en] -flat -endpoints_only]
+  if { [llength $loads] != 1 } {
+    fail "$channel/mbist_en reaches [llength $loads] endpoints, its pin register alone planned"
+  }
+  set register [sta::Pin_instance [lindex $loads 0]]
+  set clocked 0
+  foreach pin [get_pins -of_objects $register] {
+    if { [get_property $pin is_register_clock] } {
+      set clocked 1
+    }
+  }
+  if { !$clocked } {
+    fail "$channel/mbist_en ends at [get_full_name [lindex $loads 0]], not at a register"
+  }
+  lappend partition_registers $register
+  foreach pin [get_pins -of_objects $register -filter "direction == output"] {
+    lappend select_outputs $pin
+  }
+}
+puts "partition select registers: [join [lmap cell $partition_registers { get_full_name $cell }] {, }]"
+
 # SLACK
-# One path per endpoint. The capture edge of each check is read from its
-# required time, so the report shows which endpoints the multicycle
-# exception reached.
-set ok 1
-set paths [find_timing_paths -path_delay $delay -from $select_registers -through $select_pins \
-             -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-if { [llength $paths] == 0 } {
-  puts "FAIL $check $corner: no constrained path from the select registers through the mbist_en pins"
-  finish 0
-}
-set timed {}
-set edge_endpoints {}
-set edge_worst {}
-set worst_slack ""
-set failing 0
-foreach path $paths {
-  set endpoint [get_full_name [get_property $path endpoint]]
-  set slack [get_property $path slack]
-  set period [[get_property $path endpoint_clock] period]
-  set edge [expr { round(([$path data_required_time] - [$path target_clk_delay]) / $period) }]
-  dict set timed $endpoint $edge
-  dict lappend edge_endpoints $edge $endpoint
-  if { ![dict exists $edge_worst $edge] || $slack < [lindex [dict get $edge_worst $edge] 0] } {
-    dict set edge_worst $edge [list $slack $endpoint]
+# One path per endpoint, from the broadcast registers to the pin registers
+# and from the pin registers on. No exception applies to any of them, so
+# setup must be checked at edge 1 and hold at edge 0, where the capture edge
+# is read from each path's required time.
+proc judge { label paths } {
+  global check corner ok
+  if { [llength $paths] == 0 } {
+    puts "FAIL $check $corner $label: no constrained path"
+    set ok 0
+    return {}
   }
-  if { $worst_slack == "" || $slack < $worst_slack } {
-    set worst_slack $slack
-    set worst_endpoint $endpoint
-    set worst_edge $edge
+  set timed {}
+  set worst_slack ""
+  set failing 0
+  set edges {}
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set period [[get_property $path endpoint_clock] period]
+    set edge [expr { round(([$path data_required_time] - [$path target_clk_delay]) / $period) }]
+    dict set timed $endpoint $edge
+    dict incr edges $edge
+    if { $worst_slack == "" || $slack < $worst_slack } {
+      set worst_slack $slack
+      set worst_endpoint $endpoint
+    }
+    if { $slack < 0.0 } {
+      incr failing
+    }
   }
-  if { $slack < 0.0 } {
-    incr failing
+  set pass [expr { $worst_slack >= 0.0 }]
+  puts [format "%s %s %s %s: worst slack %.1f ps over %d endpoints, %d failing (%s)" \
+          [expr { $pass ? "PASS" : "FAIL" }] $check $corner $label $worst_slack [llength $paths] $failing $worst_endpoint]
+  if { !$pass } {
+    set ok 0
   }
-}
-foreach edge [lsort -integer [dict keys $edge_worst]] {
-  lassign [dict get $edge_worst $edge] slack endpoint
-  puts [format "NOTE %s %s, checked at edge %d: %d endpoints, worst slack %.1f ps (%s)" \
-          $check $corner $edge [llength [dict get $edge_endpoints $edge]] $slack $endpoint]
-}
-set pass [expr { $worst_slack >= 0.0 }]
-puts [format "%s %s %s: worst slack %.1f ps at edge %d over %d endpoints, %d failing (%s)" \
-        [expr { $pass ? "PASS" : "FAIL" }] $check $corner $worst_slack $worst_edge [llength $paths] $failing $worst_endpoint]
-if { !$pass } {
-  set ok 0
+  set expected [expr { $check == "setup" ? 1 : 0 }]
+  if { [dict keys $edges] != [list $expected] } {
+    puts "FAIL $check $corner $label: checked at edges [lsort -integer [dict keys $edges]], not at edge $expected alone, so an exception reaches the select"
+    set ok 0
+  }
+  return $timed
 }
 
-# The multicycle must be in force for setup, and every hold check stays at
-# edge 0, where the launching edge is.
-set latest_edge [lindex [lsort -integer [dict keys $edge_worst]] end]
-if { $check == "setup" && $latest_edge <= 1 } {
-  puts "FAIL setup $corner: no path from the select takes the multicycle exception"
-  set ok 0
-}
-if { $check == "hold" && [dict keys $edge_worst] != {0} } {
-  puts "FAIL hold $corner: hold is checked at edges [lsort -integer [dict keys $edge_worst]], not at edge 0 alone"
-  set ok 0
-}
+set ok 1
+set top_paths [find_timing_paths -path_delay $delay -from $select_registers -through $select_pins \
+                 -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+set timed [judge "to the partition pin registers" $top_paths]
+set inner_paths [find_timing_paths -path_delay $delay -from $partition_registers \
+                   -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+set timed [dict merge $timed [judge "from the partition pin registers" $inner_paths]]
 
 # ENDPOINTS PER PARTITION
 # Every register or gate input that the select reaches must be timed.
 set reached {}
-foreach pin [get_fanout -from $select_pins -flat -endpoints_only] {
+foreach pin [get_fanout -from [concat $select_pins $select_outputs] -flat -endpoints_only] {
   set endpoint [get_full_name $pin]
   if { ![regexp {^(u_channel[0-9]+)/} $endpoint -> channel] } {
     set channel top
@@ -200,27 +221,18 @@ foreach channel [concat $channels top] {
     continue
   }
   set untimed {}
-  set multicycle 0
   foreach endpoint $endpoints {
     if { ![dict exists $timed $endpoint] } {
       lappend untimed $endpoint
-    } elseif { [dict get $timed $endpoint] > 1 } {
-      incr multicycle
     }
   }
   set count [expr { [llength $endpoints] - [llength $untimed] }]
   set line "$channel: [llength $endpoints] endpoints reached, $count timed"
-  if { $check == "setup" } {
-    append line ", $multicycle of them at more than one cycle"
-  }
   if { $count == 0 } {
     puts "FAIL $line: no path reaches this partition"
     set ok 0
   } elseif { [llength $untimed] > 0 } {
     puts "FAIL $line: untimed [join [lrange $untimed 0 4] {, }]"
-    set ok 0
-  } elseif { $check == "setup" && $channel != "top" && $multicycle == 0 } {
-    puts "FAIL $line: the multicycle exception reaches none of them"
     set ok 0
   } else {
     puts "PASS $line"
@@ -232,7 +244,7 @@ foreach channel [concat $channels top] {
 # clock gate inputs, against its own limit as the timer takes it from the
 # library and the SDC.
 set tree_pins {}
-foreach pin [concat [get_fanin -to $select_pins -flat] [get_fanout -from $select_pins -flat]] {
+foreach pin [concat [get_fanin -to $select_pins -flat] [get_fanout -from [concat $select_pins $select_outputs] -flat]] {
   if { [sta::Pin_is_hierarchical $pin] || [get_full_name $pin] in $launch_pins } {
     continue
   }

@@ -512,7 +512,7 @@ not video is present.
   of address A is operation 256 + 2A) is sampled at the partition pins at
   edge k + 22 after edge 0 of ``mbist_en`` rising, and the fall is first
   sampled there at edge 5 after its own edge 0. Operation k is therefore
-  compared when edge 0 of the fall comes at least k + 22 cycles after edge 0
+  compared when edge 0 of the fall comes at least k + 21 cycles after edge 0
   of the rise.
 * ``mbist_en`` rising again starts a new run once the previous report is in
   the FIFO.
@@ -577,11 +577,12 @@ Partition ports
 ---------------
 
 The partition's inputs and outputs are registered inside it next to their
-pins, except the clock, the scan pins and the static select pins
-``test_mode``, ``scan_en`` and ``mbist_en``. The BIST select drives the
-collar multiplexers directly, so the modes ``func`` and ``mbist`` can hold it
-by case analysis on the port; a register beside the pin only watches it for
-changes. The top
+pins, except the clock, the scan pins and the static pins ``test_mode`` and
+``scan_en``. The BIST select ``mbist_en`` is registered at its pin like the
+BIST operations, and the collar multiplexers and the hold of the chip
+enables take it from that register, so every path from the select is one
+register to the next and is timed in every mode; no mode holds it by case
+analysis. The top
 drives every input from a broadcast stage at the same pipeline depth for all
 eight partitions.
 
@@ -710,8 +711,11 @@ read timing and the live timing are one line apart, so in 4:2:0 an even read
 line has a partner exactly when the live line is active at the read slot
 (``vin_de`` high); the last active line of a frame is read during blanking
 and keeps its own chroma.
-For 16 cycles after ``mbist_en`` changes at the partition, every SRAM's chip
-enable is held low.
+``mbist_en`` is sampled by a pin register like every other registered
+input, and the collars take the select from that register, in step with the
+operations sampled in the same cycle. For 16 cycles after that register
+changes, every SRAM's chip enable is held low (below). The only path from the
+``mbist_en`` pin is the one to its pin register.
 
 BIST at the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -722,16 +726,17 @@ n+2. A read is compared at edge n+4, and its effect on the fail flag and the
 first failing address is seen on ``mbist_result_*`` after edge n+5. A clear
 sampled at edge n shows zeros there after edge n+5. Every bank takes the same
 operation. A write with ``mbist_en`` low, or an idle operation, leaves the
-results alone. If ``mbist_en`` is first sampled low at edge c, reads sampled
-up to edge c-5 are compared as usual, and reads sampled at edges c-4 to c-2
-are not compared while it stays low. Their compares are left pending, so
+results alone. An operation takes the select sampled at the same edge. If
+``mbist_en`` is first sampled low at edge c, reads sampled up to edge c-4 are
+compared as usual, and reads sampled at edges c-3 to c-1 are not compared
+while it stays low. Their compares are left pending, so
 once ``mbist_en`` rises again the results are defined only from the next
 clear on.
 
 Every SRAM is held disabled, so that an operation has no effect on it:
 
 * when ``mbist_en`` changes just after edge c-1 (it is first sampled at its
-  new level at edge c), for operations sampled at edges c-1 to c+14;
+  new level at edge c), for operations sampled at edges c to c+15;
 * while ``pix_rst`` is high, and after it is first sampled low at edge j,
   for operations sampled at edges up to j+14.
 

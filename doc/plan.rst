@@ -300,7 +300,8 @@ Memory BIST
 applies entry and exit as soon as it is synchronized, whether or not video
 is present and wherever the raster is. The synchronized select goes down the
 broadcast tree as one registered signal to every partition's ``mbist_en``
-port, which drives the collar multiplexers.
+port, where a pin register takes it in step with the BIST operations and
+drives the collar multiplexers.
 
 A run proceeds as follows:
 
@@ -320,11 +321,16 @@ A run proceeds as follows:
 * On exit the select returns to video. Outputs stay disabled until the first
   output frame start after the exit at which the raster is steady.
 
-The 16 disabled cycles make the select change safe. Because the select is a
-case-analysis constant in both ``func`` and ``mbist``, the cycle in which it
-changes is timed in neither mode. With the chip enable held low, no SRAM
-samples its pins while the multiplexers switch. An assertion in the collar
-checks that no SRAM is enabled within 16 cycles of a select change.
+The 16 disabled cycles make the select change safe: with the chip enable
+held low, no SRAM samples its pins while the multiplexers switch. An
+assertion in the collar checks that no SRAM is enabled within 16 cycles of a
+change of the registered select. Every path of the select is one register to
+the next: the broadcast register to each partition's pin register, and that
+register to the collars and the change detector. No mode holds the select
+by case analysis, so each of these paths is timed in every mode at both
+levels. (Up to run 20 the pin drove the collars directly and the select was
+held by case analysis, so the cycle of its change was timed in no mode; the
+flat analysis of that cycle missed setup by 140.7 ps.)
 
 The BIST time runs from the cycle in which ``mbist_en`` is synchronized to
 the cycle in which the last collar latches its result:

@@ -12,7 +12,7 @@ package splitter_model_pkg;
   // (2,640), so the model places the report between them.
   localparam int BIST_REPORT_DELAY = 2600;
   localparam int BIST_MARCH_CYCLES = 2560;
-  localparam int BIST_COMPARE_CYCLES = 22;   // from the rise to an abort that keeps operation 0's compare
+  localparam int BIST_COMPARE_CYCLES = 21;   // from the rise to an abort that keeps operation 0's compare
 
   typedef logic [207:0] register_set_t;   // registers 0 to 12, 16 bits each
 

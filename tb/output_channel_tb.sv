@@ -9,7 +9,9 @@ module output_channel_tb;
   // top's capture and two broadcast stations ahead of the pins, this is the top's H + 26.
   localparam int VIDEO_LATENCY = 22;
   localparam int MODEL_SHIFT = EXTRA_LATENCY - VIDEO_LATENCY;
-  localparam int HOLD_LAST = 14;        // last held operation after a change or a reset
+  localparam int SELECT_HOLD_LAST = 15;  // last held operation after a select change at edge 0
+  localparam int RESET_HOLD_LAST = 14;   // last held operation after a reset release at edge 0
+  localparam int COMPARE_LAST = 4;       // last compared read before a select fall at edge 0
   localparam int RESULT_DELAY = 5;
   localparam int DISABLE_DELAY = 1;      // vin_enable low at edge n, vout_valid low after n + 1
 
@@ -129,6 +131,9 @@ module output_channel_tb;
   logic [3:0] event_mismatch [];
   logic [7:0] event_address [];
   int         reads_failing = 0;
+  bit         compare_pending = 1'b0;  // a read was left pending by a select fall
+  int         rise_edge = -1;          // select rise after a pending compare
+  bit         results_unknown = 1'b0;  // from that rise to the next clear
 
   // Coverage of the video runs
   int loads = 0;
@@ -442,7 +447,7 @@ module output_channel_tb;
     set_mbist(12, 1'b1);
 
     // March C- over every address
-    t = 12 + HOLD_LAST + 1;
+    t = 12 + SELECT_HOLD_LAST + 1;
     for (int a = 0; a < 256; a++)
       operation(t, OP_WRITE, a, 1'b0);
     for (int a = 0; a < 256; a++) begin
@@ -484,27 +489,52 @@ module output_channel_tb;
     t = t + 8;
 
     // BIST exit and entry: operations in the hold windows must not reach the SRAMs.
+    // A write on every edge from change - 1 to change + 16, with change to
+    // change + 15 held. At the exit only the write at change - 1 lands, as the
+    // later ones see the select low. At the entry only the write at change + 16
+    // lands.
     for (int a = 0; a < 64; a++)
       operation(t, OP_WRITE, a, 1'b1);
     t = t + 4;
     change = t + 1;
     set_mbist(change, 1'b0);
-    for (int a = 0; a < 16; a++)
+    for (int a = 0; a <= SELECT_HOLD_LAST + 2; a++)
       operation(t, OP_WRITE, a, 1'b0);
-    for (int a = 16; a < 32; a++)
+    for (int a = SELECT_HOLD_LAST + 3; a < 32; a++)
       operation(t, (a % 2 == 0) ? OP_WRITE : OP_IDLE, a, 1'b0);
     t = t + 10;
     change = t + 1;
     set_mbist(change, 1'b1);
-    for (int a = 32; a < 48; a++)
+    for (int a = 32; a <= 32 + SELECT_HOLD_LAST + 2; a++)
       operation(t, OP_WRITE, a, 1'b0);
-    operation(t, OP_WRITE, 48, 1'b0);
-    operation(t, OP_WRITE, 49, 1'b0);
     operation(t, OP_CLEAR, 0, 1'b0);
     for (int a = 0; a < 64; a++)
-      operation(t, OP_READ, a, (a == 48 || a == 49) ? 1'b0 : 1'b1);
+      operation(t, OP_READ, a, (a == 0 || a == 32 + SELECT_HOLD_LAST + 2) ? 1'b0 : 1'b1);
     operation(t, OP_READ, 49, 1'b1);
     t = t + 12;
+
+    // Compares at a select fall, twice. In the first the read at fall - 4 is
+    // the first to fail and is reported. In the second the reads from fall - 3
+    // on fail and are left pending, and the results stay clear while the
+    // select is low.
+    operation(t, OP_CLEAR, 0, 1'b0);
+    t = t + 8;
+    for (int a = 8'hE0; a <= 8'hE4; a++)
+      operation(t, OP_READ, a, (a == 8'hE0) ? 1'b0 : 1'b1);
+    set_mbist(t, 1'b0);
+    t = t + 20;
+    set_mbist(t, 1'b1);
+    t = t + SELECT_HOLD_LAST + 1;
+    operation(t, OP_CLEAR, 0, 1'b0);
+    t = t + 8;
+    for (int a = 8'hE5; a <= 8'hE9; a++)
+      operation(t, OP_READ, a, (a <= 8'hE6) ? 1'b0 : 1'b1);
+    set_mbist(t, 1'b0);
+    t = t + 20;
+    set_mbist(t, 1'b1);
+    t = t + SELECT_HOLD_LAST + 1;
+    operation(t, OP_CLEAR, 0, 1'b0);
+    t = t + 8;
 
     // Reset: results clear, operations up to release + 14 are held.
     for (int a = 100; a < 140; a++)
@@ -512,7 +542,7 @@ module output_channel_tb;
     t = t + 10;
     release_edge = t + 6;
     hold_reset(t, release_edge - 1);
-    for (int a = 100; t <= release_edge + HOLD_LAST + 2; a++)
+    for (int a = 100; t <= release_edge + RESET_HOLD_LAST + 2; a++)
       operation(t, OP_WRITE, a, 1'b0);
     t = t + 3;
     for (int a = 100; a < 140; a++)
@@ -530,22 +560,22 @@ module output_channel_tb;
     hold_reset(t, release_edge - 1);
     t = release_edge + 24;
     set_mbist(t, 1'b1);
-    t = t + HOLD_LAST + 1;
+    t = t + SELECT_HOLD_LAST + 1;
     operation(t, OP_READ, 8'h3C, 1'b1);
     operation(t, OP_READ, 8'hC3, 1'b1);
 
     // Reads and clears outside BIST leave the results alone.
     t = t + 8;
     set_mbist(t, 1'b0);
-    t = t + HOLD_LAST + 2;
+    t = t + SELECT_HOLD_LAST + 1;
     operation(t, OP_CLEAR, 0, 1'b0);
     t = t + 8;
     set_mbist(t, 1'b1);
-    t = t + HOLD_LAST + 2;
+    t = t + SELECT_HOLD_LAST + 1;
     operation(t, OP_CLEAR, 0, 1'b0);
     t = t + 8;
     set_mbist(t, 1'b0);
-    t = t + HOLD_LAST + 2;
+    t = t + SELECT_HOLD_LAST + 1;
     operation(t, OP_READ, 8'hC3, 1'b1);
     operation(t, OP_READ, 8'hC3, 1'b0);
     if (t + 20 > cycles)
@@ -554,17 +584,25 @@ module output_channel_tb;
 
   // EXPECTED BIST RESULTS
 
+  // The select is first sampled at its new level at edge c, or the reset
+  // first sampled low at edge c.
   function bit in_hold(int n);
     if (reset_at[n])
       return 1'b1;
-    for (int c = n - HOLD_LAST; c <= n + 1; c++) begin
-      if (c < 1 || c >= cycles)
-        continue;
-      if (mbist_at[c] != mbist_at[c-1])
+    for (int c = n - SELECT_HOLD_LAST; c <= n; c++)
+      if (c >= 1 && mbist_at[c] != mbist_at[c-1])
         return 1'b1;
-      if (reset_at[c-1] && !reset_at[c])
+    for (int c = n - RESET_HOLD_LAST; c <= n; c++)
+      if (c >= 1 && reset_at[c-1] && !reset_at[c])
         return 1'b1;
-    end
+    return 1'b0;
+  endfunction
+
+  // A read after the last compared edge before a select fall
+  function bit left_pending(int n);
+    for (int c = n + 1; c <= n + COMPARE_LAST - 1 && c < cycles; c++)
+      if (!mbist_at[c] && mbist_at[c-1])
+        return 1'b1;
     return 1'b0;
   endfunction
 
@@ -603,6 +641,10 @@ module output_channel_tb;
             fail($sformatf("stimulus reads address %0d of bank %0d before writing it", address, b));
           mismatch[b] = (memory[b][address] != background) || (address == fault_address[b]);
         end
+        if (left_pending(n)) begin
+          compare_pending = 1'b1;
+          return;
+        end
         if (mismatch != 0)
           reads_failing = reads_failing + 1;
         result_event[n + RESULT_DELAY] = 1'b1;
@@ -620,17 +662,27 @@ module output_channel_tb;
     endcase
   endfunction
 
-  // Results after edge x
+  // Results after edge x. A compare left pending by a select fall makes them
+  // unknown from the next rise until a clear sampled after that rise.
   function void update_results(int x);
     if (x >= 1 && reset_at[x-1]) begin
       expect_fail = '0;
       for (int b = 0; b < 4; b++)
         expect_address[b] = '0;
+      compare_pending = 1'b0;
+      results_unknown = 1'b0;
       return;
+    end
+    if (compare_pending && x >= 1 && mbist_at[x] && !mbist_at[x-1]) begin
+      compare_pending = 1'b0;
+      results_unknown = 1'b1;
+      rise_edge = x;
     end
     if (!result_event[x])
       return;
     if (event_clear[x]) begin
+      if (x - RESULT_DELAY >= rise_edge)
+        results_unknown = 1'b0;
       expect_fail = '0;
       for (int b = 0; b < 4; b++)
         expect_address[b] = '0;
@@ -685,7 +737,7 @@ module output_channel_tb;
       fail($sformatf("vout expected %b %h got %b %h (pixel sampled at edge %0d)", expected.valid,
                      expected.data, vout_valid, vout_data, expected.cycle));
     addresses = {expect_address[3], expect_address[2], expect_address[1], expect_address[0]};
-    if (mbist_result_fail !== expect_fail || mbist_result_addr !== addresses)
+    if (!results_unknown && (mbist_result_fail !== expect_fail || mbist_result_addr !== addresses))
       fail($sformatf("mbist_result expected %b %h got %b %h", expect_fail, addresses, mbist_result_fail,
                      mbist_result_addr));
   endfunction

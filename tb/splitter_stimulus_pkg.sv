@@ -483,20 +483,28 @@ package splitter_stimulus_pkg;
       void'(put_packet(frame_starts[15] + 100, 0, random_setting(), PACKET_SINGLE));
     endfunction
 
-    // A whole run, then two aborted ones. The first abort comes while the read
-    // that finds the fault (operation 256 + 2A) is still on its way to the
-    // compare, two cycles before it would latch, and the second long after.
+    // A whole run, then four aborted ones. The read that finds the fault
+    // (operation 256 + 2A) is compared when the fall comes at least
+    // BIST_COMPARE_CYCLES + 256 + 2A cycles after the rise. The aborts come
+    // two cycles short of that, long after it, exactly at it, and one cycle
+    // short, where the macro is reported at 8'hFF.
     function void build_bist_fault();
       int address;
-      int length;
-      allocate(5400);
-      start_with_resets();
+      int keep_length;
+      int start;
       address = 0;
       void'($value$plusargs("sram_fault_addr=%d", address));
-      length = BIST_COMPARE_CYCLES + 256 + 2 * address - 2;
+      keep_length = BIST_COMPARE_CYCLES + 256 + 2 * address;
+      allocate(5300 + 2 * keep_length + 500);
+      start_with_resets();
       set_mbist(60, 2859, 1'b1);
-      set_mbist(2960, 2960 + length - 1, 1'b1);
+      set_mbist(2960, 2960 + keep_length - 3, 1'b1);
       set_mbist(3600, 5099, 1'b1);
+
+      start = 5300;
+      set_mbist(start, start + keep_length - 1, 1'b1);
+      start = start + keep_length + 250;
+      set_mbist(start, start + keep_length - 2, 1'b1);
     endfunction
 
     // Whole runs at cycles 60, 2960 and 5960. A fault that moves or ends

@@ -5,10 +5,9 @@ set pix_period 841.7
 set_case_analysis 0 [get_ports test_mode]
 # Shift is off, so every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
-# The BIST select gives the SRAM pins to the collars. A change of the select
-# is timed in no mode, because every SRAM is held disabled for 16 cycles
-# after mbist_en changes at this pin.
-set_case_analysis 1 [get_ports mbist_en]
+# The BIST select is left free. Its pin register drives the collars, so a
+# case value on the port would stop at that register, and every path of the
+# select, its change included, is timed as one register to the next.
 
 source [file join [file dirname [info script]] clocks.sdc]
 

@@ -6,8 +6,6 @@ set pix_period 10000
 set_case_analysis 1 [get_ports test_mode]
 # Every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# The BIST select stays with the video path, whose SRAMs are disabled in
-# test mode. A change of the select is timed in no mode.
-set_case_analysis 0 [get_ports mbist_en]
+# The BIST select is left free, as in the functional modes.
 
 source [file join [file dirname [info script]] clocks.sdc]

@@ -1,10 +1,3 @@
-# CASE ANALYSIS
-# The BIST select gives every partition's SRAM pins to the video path, as in
-# the functional mode. A change of the select is timed in no mode, because
-# every SRAM is held disabled for 16 cycles after mbist_en changes at the
-# partition.
-set_case_analysis 0 [get_pins u_channel*/mbist_en]
-
 # PIXEL CLOCK
 create_clock -name pix_clk -period 841.7 [get_ports pix_clk]
 set_clock_uncertainty -setup 25.251 [get_clocks pix_clk]

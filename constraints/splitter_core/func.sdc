@@ -6,10 +6,8 @@ set bus_period 1000
 set_case_analysis 0 [get_ports test_mode]
 # Shift is off, so every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
-# The BIST select gives every partition's SRAM pins to the video path. Its
-# change is timed flat across both levels, in the select analysis of
-# select.sdc, since the partitions' views leave the select out.
-set_case_analysis 0 [get_pins u_channel*/mbist_en]
+# The BIST select is left free. Each partition registers it at its pin,
+# so its change is timed as one register to the next.
 
 source [file join [file dirname [info script]] clocks.sdc]
 

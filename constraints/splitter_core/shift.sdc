@@ -8,8 +8,6 @@ set bus_period 10000
 set_case_analysis 1 [get_ports test_mode]
 # Every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# The BIST select stays with the video path, whose SRAMs are disabled in
-# test mode. Its change is timed flat in the select analysis of select.sdc.
-set_case_analysis 0 [get_pins u_channel*/mbist_en]
+# The BIST select is left free, as in the functional modes.
 
 source [file join [file dirname [info script]] clocks.sdc]

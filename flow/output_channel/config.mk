@@ -72,9 +72,9 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/channel_pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-# Chains are stitched by location once global placement has put the flops;
-# the script ends with the supply connection.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Chains are stitched by location once global placement has put the flops,
+# and the port buffers are then moved beside their pins.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/channel_global_place_post.tcl
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
@@ -93,9 +93,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CHANNEL_TREE_SDC       = $(SDC_FILE)
 export CHANNEL_SRAM_CLOCK_TAP = leaf
 export HOLD_SLACK_MARGIN      = 10
-
-# ROUTING
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/channel_grt_post.tcl
 
 # FILL
 # Repair swaps a few cells to SLVT, whose rows need fillers of their own

@@ -17,6 +17,42 @@ read_sdc $::env(ABSTRACT_SDC)
 # write_timing_model counts source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
 
+# PORT BUDGET REFERENCE
+# The port budgets count from the register nearest the mean clock arrival,
+# the late arrival for setup and the early one for hold. Its latencies from
+# the clock pin go into a file beside the view, so that the top can be
+# repaired against the budgets rather than against the view's arcs.
+set reference ""
+foreach key [array names ::clock_arrival::chosen pix_clk,*] {
+  set reference $::clock_arrival::chosen($key)
+}
+if { $reference == "" } {
+  utl::error FLW 946 "the SDC chose no reference register for pix_clk"
+}
+set reference_vertex [lindex [$reference vertices] 0]
+sta::worst_slack_cmd max
+foreach side {min max} {
+  set reference_latency($side) ""
+  dict for {key seconds} [::clock_arrival::edges $reference_vertex rise $side] {
+    lassign $key key_clock key_corner key_edge
+    if { $key_clock == "pix_clk" && $key_edge == "rise" } {
+      set reference_latency($side) [sta::time_sta_ui $seconds]
+    }
+  }
+  if { $reference_latency($side) == "" } {
+    utl::error FLW 947 "no rising pix_clk arrival ($side) at [get_full_name $reference]"
+  }
+}
+set stream [open $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.budget w]
+puts $stream "reference [get_full_name $reference]"
+puts $stream [format "early_latency %.3f" $reference_latency(min)]
+puts $stream [format "late_latency %.3f" $reference_latency(max)]
+puts $stream [format "outside_max %.3f" $::outside_share]
+puts $stream "outside_min 0"
+close $stream
+utl::info FLW 944 [format "budget reference %s: %.1f ps early, %.1f ps late" \
+  [get_full_name $reference] $reference_latency(min) $reference_latency(max)]
+
 # INPUT SLEW
 # The views' setup and hold values are single numbers, taken at one input
 # slew. Run 19's top drove some partition pins at 300 ps of slew, where

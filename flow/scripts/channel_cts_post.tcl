@@ -65,22 +65,6 @@ foreach entry $::channel_sram_clock_pins {
     $name [$net getName] $old_net [ord::dbu_to_microns $best]]
 }
 
-# BIST SELECT
-# The flow SDC holds mbist_en at 0, and repair leaves a constant net alone,
-# so the select reached about 130 collar gates per bank through one INVx1
-# (1.5 ns of slew) and the port had no input buffer. The case is lifted for
-# the buffering and set again with the SDC below.
-unset_case_analysis [get_ports mbist_en]
-estimate_parasitics -placement
-set bist_select [$block findBTerm mbist_en]
-set select_box [$bist_select getBBox]
-set select_x [ord::dbu_to_microns [expr { ([$select_box xMin] + [$select_box xMax]) / 2 }]]
-set select_y [expr { [ord::dbu_to_microns [$select_box yMax]] + 1.0 }]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net mbist_en -location [list $select_x $select_y] \
-  -buffer_name input_mbist_en
-estimate_parasitics -placement
-repair_design_helper
-
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC is read again so that the port delays count from the registers'
 # mean clock arrival. SDC_FILE is unset at this stage, hence a name of our

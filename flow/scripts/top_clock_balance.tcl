@@ -43,13 +43,15 @@ if { [llength $partition_pins] != 8 } {
   utl::error FLW 990 "expected 8 partition clock pins, found [llength $partition_pins]"
 }
 
-# The partition's insertion delay, from its slow view
-set view [open $::env(TOP_CHANNEL_SLOW_LIB)]
-set text [read $view]
-close $view
-if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion] } {
-  utl::error FLW 992 "no max_clock_tree_path in $::env(TOP_CHANNEL_SLOW_LIB)"
-}
+# The partition's insertion delay is the clock arrival at the register
+# that its port budgets count from, midway between early and late at SS,
+# so that the top's registers meet that register. Run 20 took the view's
+# latest register instead (max_clock_tree_path, 231 ps against 183 ps),
+# which clocked the top's registers after the partitions' reference and
+# missed the output budgets' hold at FF by up to 31 ps.
+source $::env(FLOW_SCRIPTS)/top_budgets.tcl
+set budget [read_partition_budget $::env(CHANNEL_VIEW_DIR)/output_channel_slow.budget]
+set insertion [expr { ([dict get $budget early_latency] + [dict get $budget late_latency]) / 2.0 }]
 
 # LEAF GROUPS
 # A group is the set of the top's own registers on one clock net, keyed by
@@ -108,6 +110,52 @@ proc distance { a b } {
 # late when its neighbours' registers move off a shared net.
 set ::leaf_min_group 8
 set ::strays 0
+set ::pruned 0
+
+# A tree buffer whose last register has moved away drives nothing, and the
+# extraction gives its net no parasitics. Such buffers are removed, and
+# their drivers after them when those are left without loads too.
+proc remove_unloaded { net_name } {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if { $net == "NULL" } {
+    utl::error FLW 987 "net $net_name of a moved register not found in the database"
+  }
+  while { $net != "NULL" } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        return
+      }
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUF|HB|INV)} $master] } {
+      utl::error FLW 989 "[$inst getName] ($master) drives nothing after the stray move and is no buffer"
+    }
+    set input_net "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input_net [$iterm getNet]
+      }
+    }
+    utl::info FLW 988 "[$inst getName] ($master) drives nothing after the stray move, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr ::pruned
+    set net $input_net
+  }
+}
+
 proc move_strays { partitions } {
   foreach clock {pix_clk bus_clk} {
     set groups [leaf_groups $clock $partitions]
@@ -135,8 +183,10 @@ proc move_strays { partitions } {
         }
         set before [clock_arrival $pin]
         set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
         disconnect_pin $net $pin
         connect_pin [get_nets -of_objects [get_pins $best]] $pin
+        remove_unloaded $net_name
         estimate_parasitics -placement
         incr ::strays
         utl::info FLW 997 [format "%s: %s from %s (%.1f ps) to %s, %.1f um away, now %.1f ps" \
@@ -282,4 +332,4 @@ while { $target - [register_mean pix_clk $partitions] > 5.0 && $step < 12 } {
 utl::info FLW 993 [format "registers: mean %.1f ps, target %.1f ps (%.1f + %.1f), %d root buffers, now %.1f ps" \
   $before $target $latest $insertion $step [register_mean pix_clk $partitions]]
 utl::info FLW 994 "$inserted delay buffers at the partition clock pins"
-utl::info FLW 996 "$leaf_buffers delay buffers between leaf drivers and their registers, $::strays stray registers moved"
+utl::info FLW 996 "$leaf_buffers delay buffers between leaf drivers and their registers, $::strays stray registers moved, $::pruned buffers left without loads removed"

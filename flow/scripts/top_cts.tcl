@@ -86,6 +86,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
+# PARTITION BUDGETS
+source $::env(FLOW_SCRIPTS)/top_budgets.tcl
+annotate_partition_budgets
+
 # REPAIR
 # After the tree, hold is repaired to TOP_CTS_HOLD_MARGIN. Global routing
 # repairs to HOLD_SLACK_MARGIN, and the routed top's ECO to its own margin

@@ -20,6 +20,12 @@ proc eco_parasitics { spef } {
 
 eco_parasitics $::env(ECO_SPEF)
 
+# PARTITION BUDGETS
+# Repair and the slack lines read the partitions' output budgets. The last
+# line, through the views, is what sign-off sees.
+source $::env(FLOW_SCRIPTS)/top_budgets.tcl
+annotate_partition_budgets
+
 proc eco_slack { stage } {
   foreach {corner delay check} {slow max setup fast min hold} {
     set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
@@ -459,3 +465,5 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef
 eco_parasitics $::env(RESULTS_DIR)/6_eco.spef
 eco_slack after
+sta::remove_delay_slew_annotations
+eco_slack "after, through the views"

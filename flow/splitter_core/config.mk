@@ -92,15 +92,15 @@ export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
 # CLOCK TREE
-# Each partition's clock pin counts with the insertion delay that its
-# Liberty view gives (max_clock_tree_path), so the tree balances the
-# partitions' flops against the top's own registers. Timing is repaired
-# after the SDC has been read again against the built tree.
+# Each partition's clock pin counts with the clock arrival at the register
+# that its port budgets count from (the budget file beside its views), so
+# the tree balances that register against the top's own registers. Timing
+# is repaired against the partitions' output budgets, after the SDC has
+# been read again against the built tree.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_clock_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC           = $(PROJECT_ROOT)/constraints/splitter_core/flow.sdc
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts.tcl
-export TOP_CHANNEL_SLOW_LIB   = $(CHANNEL_SLOW_LIB)
 # Longest unbuffered clock wire after the tree: a BUFx24 on 80 um of M5
 # keeps the clock pins' slew near 40 ps at the typical corner.
 export TOP_CLOCK_WIRE_UM      = 80
@@ -118,6 +118,7 @@ export TOP_CTS_HOLD_MARGIN    = 20
 export HOLD_SLACK_MARGIN      = 0
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 # Repair keeps slew 20% under the SDC's limit: routed, run 14 read up to
 # 450 ps on the bus repeaters' long wires against 320 ps, which the
 # router's estimate at global route had not shown. The ECO stage repairs

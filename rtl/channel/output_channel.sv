@@ -60,6 +60,7 @@ module output_channel #(
   logic [3:0]  config_address;
   logic [15:0] config_data;
   logic        config_load;
+  logic        bist_select;
   logic [1:0]  bist_op;
   logic [7:0]  bist_address;
   logic        bist_data;
@@ -81,6 +82,7 @@ module output_channel #(
     config_address <= cfg_addr;
     config_data <= cfg_data;
     config_load <= cfg_load;
+    bist_select <= mbist_en;
     bist_address <= mbist_addr;
     bist_data <= mbist_data;
   end
@@ -149,21 +151,22 @@ module output_channel #(
   end
 
   // SRAM HOLD
-  // The BIST select reaches the collar multiplexers straight from the pin. For
-  // 16 cycles after it changes every chip enable is held low while the macro
-  // inputs switch over.
+  // The BIST select reaches the collar multiplexers from its pin register,
+  // in step with the BIST operation, so the only path from the pin is one
+  // register to the next. For 16 cycles after the registered select changes
+  // every chip enable is held low while the macro inputs switch over.
   logic       select_seen;
   logic [3:0] hold_count;
   logic       sram_hold;
 
-  assign sram_hold = mbist_en != select_seen || hold_count != 4'd0;
+  assign sram_hold = bist_select != select_seen || hold_count != 4'd0;
 
   always_ff @(posedge pix_clk) begin
-    select_seen <= mbist_en;
+    select_seen <= bist_select;
   end
 
   always_ff @(posedge pix_clk) begin
-    if (rst || mbist_en != select_seen) begin
+    if (rst || bist_select != select_seen) begin
       hold_count <= 4'd15;
     end else if (hold_count != 4'd0) begin
       hold_count <= hold_count - 4'd1;
@@ -207,7 +210,7 @@ module output_channel #(
     .clk            (pix_clk),
     .rst            (rst),
     .test_mode      (test_mode),
-    .mbist_en       (mbist_en),
+    .mbist_en       (bist_select),
     .sram_hold      (sram_hold),
     .live_pixel     (filter_pixel),
     .live_de        (live_de[9]),

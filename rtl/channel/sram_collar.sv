@@ -3,7 +3,7 @@ module sram_collar (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_mode,
-  input  logic         mbist_en,         // static select, not registered
+  input  logic         mbist_en,         // BIST select from the partition's pin register
   input  logic         sram_hold,        // chip enable held low around a select change
   input  logic         read_request,
   input  logic         write_request,

@@ -14,7 +14,26 @@ the die on its own clock. It is built in ASAP7 with OpenROAD-flow-scripts.
 
 ## Status
 
-The design is not signed off. Both levels pass the `signoff` command, but
+The design is not signed off. The figures in this section are those of run
+20. Since then the RTL, the constraints and both flows have changed, and
+run 21 rebuilds both levels from them as release 1.0:
+
+- each partition registers the BIST select at its `mbist_en` pin, so every
+  path of the select is one register to the next and is timed in every
+  mode (the select is no longer held by case analysis at either level);
+- the top's tree meets the partitions' budget reference register instead
+  of their latest register, and the top's repair reads the partitions'
+  output budgets in place of their views' clock-to-output arcs;
+- the tree stage removes clock buffers that its stray-register move leaves
+  without loads;
+- the partition's port buffers are moved beside their pins after global
+  placement.
+
+A trial build of the partition with the first change (without the port
+buffer move) passed every check of its `signoff run` except `record`,
+whose figures had not been recorded for it.
+
+On run 20 both levels pass the `signoff` command, but
 four of the project's own checks fail, and they stand
 in `signoff/pending` with their figures and causes:
 
