@@ -90,12 +90,13 @@ test:
 # Every level from a clean checkout to GDS, then the command at each level,
 # the own checks and the shift simulation on the final netlists. It takes
 # hours and runs outside CI.
-.PHONY: signoff signoff-channel signoff-top channel-build handoff
+.PHONY: signoff signoff-channel signoff-top channel-build release-check handoff
 
 # The partition's sign-off run goes side by side with the top's flow,
 # which needs only the partition's views. Every step runs even when one
 # before it fails, and the target fails at the end. A release passes
-# SIGNOFF_FLAGS="--release --record".
+# SIGNOFF_FLAGS=--record, then runs release-check, which holds both levels
+# to the release bars and compares their figures with that record.
 signoff:
 	$(MAKE) --no-print-directory channel-build
 	status=0; \
@@ -106,6 +107,17 @@ signoff:
 	tail -n 3 $(BUILD)/signoff_output_channel.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE_DB=6_final || status=1; \
+	exit $$status
+
+release-check:
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	$(SIGNOFF) run signoff/output_channel.toml --release -j 6 --out $(BUILD)/signoff/release_output_channel \
+	    > $(BUILD)/signoff/release_output_channel.log 2>&1 & channel=$$!; \
+	$(SIGNOFF) run signoff/splitter_core.toml --release -j 8 --out $(BUILD)/signoff/release_splitter_core \
+	    > $(BUILD)/signoff/release_splitter_core.log 2>&1 || status=1; \
+	wait $$channel || status=1; \
+	tail -n 3 $(BUILD)/signoff/release_output_channel.log $(BUILD)/signoff/release_splitter_core.log; \
 	exit $$status
 
 channel-build:
