@@ -232,10 +232,15 @@ yet.
        eight placements.
      - high
      - A flat check per copy against each copy's own reference register.
-       It finds hold misses at FF on every switching ``vout`` pin and on
-       ``mbist_result_*`` of four copies, because the top's registers are
-       clocked 30 to 100 ps after the partitions' reference registers at FF
-       (run 19). Open, listed in signoff/pending.
+       On run 20 it found hold misses at FF on every switching ``vout`` pin
+       and on ``mbist_result_*`` (-31.3 ps), because the tree levelled the
+       top's registers with the partitions' latest register rather than
+       the register that the budgets count from. The tree now meets that
+       reference register, and the top's repair reads the partitions'
+       output budgets in place of the views' arcs. On run 21 hold holds in
+       every placement, and one setup miss stays open (-15.3 ps at SS on
+       ``u_channel7/scan_out[3]``, whose wire crosses the partition on M7
+       and cannot be buffered there), listed in signoff/pending.
      - ``check-partition-budgets``; case ``check_partition_budgets_share``
    * - H4
      - The partition's views were optimistic against its layout: late
@@ -253,16 +258,18 @@ yet.
        and the views against flat timing in ``check-flat-timing`` on run 20
    * - H5
      - The BIST select's change was timed in no mode. Timed flat, its first
-       cycle misses setup by 112.2 ps at SS through the partition's change
-       detector into ``sram_ce`` (run 19), and four partition pins see up to
-       364 ps of slew.
+       cycle missed setup by 140.7 ps at SS through the partition's change
+       detector into ``sram_ce`` (run 20).
      - high
-     - Open, listed in signoff/pending. Both levels hold the select by case
-       analysis, so neither flow times that path; registering the select
-       at each partition pin is the planned fix.
-     - ``check-select-timing`` with ``select.sdc`` (16-cycle exception with
-       the collar's hold-window assertion as its proof); case
-       ``check_select_timing_no_hold``
+     - Each partition registers the select at its pin, in step with the
+       BIST operations, so every path of the select is one register to the
+       next. No mode holds it by case analysis, and both flows and both
+       sign-off runs time it. The hold window and the compare boundary
+       moved by one cycle (interface specification, BIST at the partition
+       ports), and both benches test their edges exactly.
+     - ``check-select-timing`` on run 21 (every path at edge 1 for setup
+       and edge 0 for hold); cases ``check_select_timing_multicycle`` and
+       ``check_select_timing_held``; partition bench ``bist`` runs
    * - H6
      - The tree builder's leaf buffers were legalized outside the stations'
        and BIST controller's regions; the ECO's hold repair estimated its new
@@ -291,4 +298,35 @@ yet.
      - low
      - Open. The specification's "unless a failure was already latched"
        does not settle the case, and the model expects 8'hFF.
-     - none yet (found by a probe run of the bench)
+     - none yet (found by a probe run of the bench on the RTL before the
+       select was registered, not run again since)
+   * - H9
+     - Through the slow view, the top reads up to 4.4 ps more setup slack on
+       the partitions' long ``mbist_result_addr`` outputs than flat timing
+       does (2 ps allowed). Moving the port buffers beside the pins (run 21)
+       did not change it (4.0 ps on run 20), which points at the view's
+       output model, taken with a lumped load, rather than the partition's
+       own wire. That cause is not confirmed.
+     - medium
+     - Open, listed in signoff/pending. Flat timing of those paths passes.
+     - ``check-flat-timing`` (views against flat)
+   * - H10
+     - Four clock buffers of the top drove nothing after the tree stage's
+       stray-register move, so their nets had no parasitics and the
+       hand-off's SPEF read-back failed (run 20).
+     - low
+     - The tree stage removes each buffer that the move leaves without
+       loads, and the driver before it when that is left without loads too.
+     - run 21's tree log (FLW-0988) and ``make handoff-readback``
+   * - H11
+     - A raster whose DE runs to the last cycle of the line stores no
+       reference width: the active-width measurement reads 0 and a single
+       narrower line is not seen as a raster change. A split DE run inside
+       one line is not named unsteady by the specification, while the RTL
+       treats it so. Top control mutant 110 (``de_again`` stuck at 0)
+       survives because the width checks cover it on every other raster.
+     - medium
+     - Open. Found by a probe run of the bench on run 21's RTL; the probe's
+       stimulus is not in the bench, because the ``raster`` run would then
+       fail on this bug.
+     - none yet

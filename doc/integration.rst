@@ -16,11 +16,10 @@ and the BIST report are described for test in *Scan chains and BIST
 results*. These notes cover what the chip needs to place and connect the
 core.
 
-Both levels are routed with their scan chains stitched, and each passed
-the sign-off command in run 20 (the partition identical to run 15, the top
-after its ECO stage). Three own checks across the levels are still open
-(see the README), so the core is not signed off. The views and figures
-below are those of run 20 unless a row names another run.
+Run 21 is release 1.0: both levels built from a clean checkout of commit
+3cc9756, each passing the sign-off command with the release bars. Two own
+checks across the levels are still open (see the README), so the core is
+not signed off. The views and figures below are those of run 21.
 
 Outlines
 --------
@@ -118,12 +117,23 @@ Timing views and corners
   arc (the partition's SRAM paths, its hold at the SRAM pins and the
   SRAMs' share of power and IR drop) is an estimate.
 * The kit has one set of extraction rules, so the three SPEF files carry
-  the same wire resistance and capacitance (55.9 pF of wire at each corner
-  in the top, run 20). Only the cells change with the corner.
+  the same wire resistance and capacitance (56.3 pF of wire at each corner
+  in the top, run 21). Only the cells change with the corner.
 * The partition's views are written from its routed database and SPEF, one
   corner per session. Their input setup and hold arcs include the 5% OCV
   derate. At FF each output arc takes its early arrival. The top applies its
   own derates to the output arcs.
+* Beside each view, a budget file gives the early and late clock latency of
+  the register from which the partition's port budgets count. The top's
+  tree and repair read it, and a chip that times the partition from its
+  views should do the same.
+
+Timing at sign-off
+~~~~~~~~~~~~~~~~~~
+
+.. include:: generated/integration_figures.rst
+   :start-after: .. begin timing
+   :end-before: .. end timing
 
 Clocks, resets and test pins
 ----------------------------
@@ -162,46 +172,13 @@ The port budgets (plan, section Timing budgets) count from the mean clock
 arrival at the top's registers on each port's own clock. The chip's tree
 must therefore treat each clock pin as a sink with that insertion delay.
 
-We measured the arrival at the eight partition clock pins with sta on the
-top's final netlist and SPEF of run 20, with the partitions as their run 20
-timing views, under the ``func`` constraints with propagated clocks. The
-figures are late arrivals from the ``pix_clk`` pin with the 5% OCV derate
-(the early ones are about 12% lower). The other columns are read from the
-sign-off reports of run 20 (top) and run 15 (partition).
+The top's tree levels each partition's clock pin so that the register from
+which the partition's port budgets count is clocked with the top's own
+registers (its latency is written beside the partition's views).
 
-.. list-table:: Clock arrival in ps
-   :header-rows: 1
-   :widths: 10 24 12 18 18 18
-
-   * - Corner
-     - Partition ``pix_clk`` pins
-     - Spread
-     - Partition pin to its registers, mean
-     - Top ``pix_clk`` registers, mean
-     - Top ``bus_clk`` registers, mean
-   * - SS
-     - 419.2 to 432.9
-     - 13.7
-     - 213.4
-     - 622.8
-     - 317.0
-   * - TT
-     - 321.7 to 344.9
-     - 23.3
-     - 163.6
-     - 485.1
-     - 253.2
-   * - FF
-     - 266.7 to 296.5
-     - 29.8
-     - 137.0
-     - 409.1
-     - 219.1
-
-The top's tree is balanced so that the mean pin arrival plus the
-partition's own mean (644.3 ps at SS) comes close to the top's register
-mean. The sign-off held the port registers within 37.0 ps of the mean at
-the top and within 31.1 ps inside the partition.
+.. include:: generated/integration_figures.rst
+   :start-after: .. begin clock arrival
+   :end-before: .. end clock arrival
 
 Pins
 ----
@@ -211,7 +188,7 @@ which are the M9 straps (see Power). Pin shapes are 0.024 x 0.192 um on M5,
 0.192 x 0.024 um on M4, 0.192 x 0.032 um on M6 and 0.032 x 0.256 um on M7
 (``flow/scripts/top_pins.tcl``).
 
-.. list-table:: Core pins (run 19; run 20 places them with the same script, not compared)
+.. list-table:: Core pins (run 21, pin centres from ``doc/tools/pin_ranges.tcl``)
    :header-rows: 1
    :widths: 14 40 14 24 8
 
@@ -225,8 +202,8 @@ which are the M9 straps (see Power). Pin shapes are 0.024 x 0.192 um on M5,
        ``mbist_en``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
        ``scan_out[3:0]``
      - M4 and M6
-     - y 162.576 to 167.82
-     - 49
+     - y 162.636 to 167.82
+     - 47
    * - west
      - ``fb_in_data[287:0]`` (bit 0 to the south), ``fb_in_valid``
      - M4 and M6
@@ -272,10 +249,10 @@ partition on M7, which the partitions leave free. (From the west edge, the wire 
 the far partitions was 560 um long and missed the scan ports' 30% budget in
 the functional modes by 161 ps in run 14.)
 
-The partition's signal pins, in R0 (``flow/scripts/channel_pins.tcl`` and
-the abstract of run 15), are all on M5:
+The partition's signal pins, in R0 (``flow/scripts/channel_pins.tcl``, read
+on run 21's routed partition), are all on M5:
 
-.. list-table:: Partition pins (run 15, R0)
+.. list-table:: Partition pins (run 21, R0, pin centres)
    :header-rows: 1
    :widths: 16 44 24 16
 
@@ -286,11 +263,11 @@ the abstract of run 15), are all on M5:
    * - south (spine side)
      - ``pix_clk``, ``pix_rst``, ``vin_*``, ``cfg_*``, ``mbist_*``,
        ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - x 49.776 to 90.48
-     - 120
+     - x 49.788 to 90.492
+     - 119
    * - north (far side)
      - ``vout_data[39:0]``, ``vout_valid``
-     - x 61.488 to 74.976
+     - x 61.5 to 74.988
      - 41
    * - supplies
      - ``VDD`` and ``VSS``, 25 horizontal M6 straps each, 0.288 um wide, from
@@ -343,52 +320,20 @@ IR drop
 
 The static drop limit is 2% per rail from the bump to any cell. It is
 shared between the levels, 1.5% in the top and 0.5% in the partitions,
-because their drops add. Each figure is the sign-off's static analysis at TT with
-the workload power below and ideal supplies at the feed points (the bump
-sites for the top, the partition's M6 pins for the partition).
+because their drops add.
 
-.. list-table:: Worst static drop
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - Level
-     - VDD
-     - VSS
-     - Run
-   * - partition (limit 0.5%)
-     - 0.302% (2.11 mV)
-     - 0.272% (1.91 mV)
-     - partition run 15
-   * - top (limit 1.5%)
-     - 1.39% (9.76 mV)
-     - 1.24% (8.69 mV)
-     - top run 20
-   * - sum (limit 2%)
-     - 1.70%
-     - 1.51%
-     -
+.. include:: generated/integration_figures.rst
+   :start-after: .. begin static drop
+   :end-before: .. end static drop
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core draws 242.3 mW at TT in ``func`` (top run 20 sign-off, with
-partition run 15).
+.. include:: generated/integration_figures.rst
+   :start-after: .. begin power
+   :end-before: .. end power
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Part
-     - Power (mW)
-   * - eight partitions, 28.26 each (run 15), of which 13.31 is the four
-       SRAMs
-     - 226.1
-   * - the top's own cells (clock tree 5.3)
-     - 16.2
-   * - total
-     - 242.3
-
-The figure assumes the following:
+The workload behind these figures is the following:
 
 * Activity from the testbench's ``workload`` run (seed 1), without cell
   delays, so glitch power is left out: 3,800 ``pix_clk`` cycles at
@@ -397,10 +342,6 @@ The figure assumes the following:
   settings and reprogrammed once, ``sts_ready`` high in 60% of the cycles,
   and frame-buffer words of random data valid in 75% of the ``bus_clk``
   cycles.
-* Each partition counts with the figure of its own sign-off run on the same
-  workload.
-* The SRAM's power is only what its typical Liberty gives, about 3.3 mW per
-  macro here, so the SRAM share is an estimate.
 
 A 4K120 raster keeps DE high in about 84% of its cycles, so the data-path
 share will be higher in use than in this workload.

@@ -662,8 +662,9 @@ Clock trees and power
 * The partition has one clock tree from ``pix_clk`` at the spine edge. The
   SRAM clock pins hang on the register tree, not on a separate macro tree.
 * The top has a balanced tree from the west pin to the eight partition clock
-  pins. It uses the partition's own insertion delay from its abstract and
-  balances the top's registers to the same arrival. ``bus_clk`` has its own
+  pins. It counts each pin with the clock latency of the partition's
+  budget reference register, the register from which the partition's port
+  budgets count, and balances the top's registers to the same arrival. ``bus_clk`` has its own
   small tree to the two stations.
 * Partitions route on M1 to M6. The top's signals use M7 at most, and over
   the partitions the top has only M7. M8 and M9 carry only power.

@@ -1,5 +1,5 @@
-Hand-off views of top run 19 and partition run 15
-=================================================
+Hand-off views
+==============
 
 The hand-off of ``splitter_core`` holds the views that chip integration
 needs of the core and of its partition ``output_channel``, which is placed
@@ -199,3 +199,12 @@ move took every register off all four (its log names each move:
 ``u_bus_station_west/out_data[198]`` was the only load of ``wire8891``).
 Extraction gives their nets nothing. The miss stands in
 ``signoff/pending``. The read-back cases were not run again on run 20.
+
+Run 21
+------
+
+On release 1.0 (run 21), ``make handoff`` wrote 23 files and ``make
+handoff-readback`` ended in HANDOFF READBACK PASS. Every view read back as
+on run 20, and the top's SPEF now has parasitics for every driven net: the
+tree stage removed the one clock buffer that its stray-register move left
+without loads. The read-back cases were not run again on run 21.

@@ -279,6 +279,30 @@ is that of the propagated tree with extracted parasitics.
      - 2,221
      - (not a target)
      - hierarchy_closure_run20
+   * - 21
+     - partition
+     - 3,375 in chains
+     - 131.7 x 131.8
+     - release 1.0; ``signoff run --release``: PASS
+     - +50.9 at sign-off
+     - 0
+     - +3.8 at sign-off
+     - 0 DRC
+     - 3,293
+     - 51.8%
+     - release_1_0
+   * - 21
+     - top
+     - 1,937 register clock pins
+     - 575.3 x 328.3
+     - release 1.0, two-round ECO stage; ``signoff run --release``: PASS
+     - +17.7 after the ECO and at sign-off
+     - 0
+     - +9.7 after the ECO and at sign-off
+     - 0 DRC
+     - 2,204
+     - (not a target)
+     - release_1_0
 
 Run 3 is the partition from which the top's abstract was written for run 5.
 Run 4 used the abstract of run 2, and had floating supply pins on the
@@ -328,3 +352,9 @@ The partition's netlist and DEF equal run 15's. The top's first sign-off
 missed setup by 23.6 ps on three scan input paths, which the flow SDC had
 not budgeted; its ECO stage was run again with the corrected SDC, and that
 database is the one signed off. Its layout is ``top_route.png``.
+
+Run 21 is release 1.0: both levels from a clean checkout of commit 3cc9756
+with an empty build folder, with the BIST select registered at each
+partition pin, the top's tree levelled to the partitions' budget reference
+and the top repaired against their output budgets (``release_1_0``). Its
+layout is ``top_route.png``.

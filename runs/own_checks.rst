@@ -50,12 +50,15 @@ prints ``ERROR`` and fails the check.
        pin in ``func``: the view may read at most 1 ps more slack than the
        layout (setup at SS, hold at FF).
    * - ``check-select-timing``
-     - ``checks/select_timing.tcl`` with ``constraints/splitter_core/select.sdc``
+     - ``checks/select_timing.tcl`` with ``constraints/splitter_core/func.sdc``
        (sta)
-     - The BIST select timed flat without case analysis: 16 cycles to the
-       collar registers (hold at 15), one cycle through the change detector,
-       setup at SS and hold at FF, and the slew on its tree against each
-       pin's limit.
+     - The BIST select timed flat from the broadcast registers through each
+       partition's pin register to the collars, setup at SS and hold at FF:
+       every path must meet one cycle with no exception (setup at edge 1,
+       hold at edge 0), the pin must reach its register alone, every
+       endpoint reached must be timed, and the slew on the select's nets
+       must stay within each pin's limit. (Up to run 20 the check applied a
+       16-cycle exception with the collar's assertion as its proof.)
    * - ``bist-netlist``
      - ``tests/bist_netlist/run.sh`` with ``bist_netlist_tb.sv`` (Icarus)
      - BIST on the top's final netlist with the partition's in all eight
@@ -107,6 +110,18 @@ Notes on the checks
   every RTL construct without a warning.
 * Clock-path slew: no SDC in ``constraints/`` sets ``set_max_transition
   -clock_path``, so that check does not apply and there is no script.
+
+Results on run 21
+-----------------
+
+On release 1.0 (run 21, commit 3cc9756), from ``make signoff``:
+``check-slvt``, ``check-sram-slack``, ``check-partition-view``,
+``check-select-timing``, both four-state checks, ``check-floorplan-routed``,
+``bist-netlist`` and the scan shift pass. ``check-flat-timing`` fails on
+the views against flat (4.4 ps at SS setup on
+``u_channel4/mbist_result_addr[2]``, 2 ps allowed), and
+``check-partition-budgets`` on one setup budget (-15.3 ps at SS on
+``u_channel7/scan_out[3]``). The figures are in ``release_1_0``.
 
 Results on run 20
 -----------------

@@ -311,3 +311,21 @@ Limits of this run:
   inside the older top without a warning, as long as its ports are the
   same.
 * The simulation is two-state and has no delays, as in the earlier runs.
+
+Release 1.0 (run 21)
+--------------------
+
+``make signoff`` ran the trace and both simulations on run 21's final
+databases in the same way, so every partition chain again shifted through
+the partition's final netlist inside the top's final netlist, in all eight
+places. The partition's chains hold 843, 844, 844 and 844 flops (one more
+than run 15: the BIST select's pin register). From the top's trace and
+simulation::
+
+    balance: shortest 482, longest 484 flops (99.6%, at least 90% required)
+    flops in chains: 1933, excluded: 0
+    scan_report: all checks passed
+    36 chains, 972 cycles of shift
+    SCAN SHIFT PASS
+
+The builds took 41 s (partition) and 430 s (top).
