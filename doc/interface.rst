@@ -334,6 +334,11 @@ most 4,096, and its line period, active width, DE offset and line counts
 equal those of the frame before it (for the first whole frame after a reset
 only the line period is compared, with the lines seen before it).
 
+A DE run may last to the last cycle of its line, and then ends at the next
+line start, where its width is compared like any other. A line with a second
+DE run (DE falling and rising again before the next line start) breaks the
+one-run rule of the video path, so it counts as a change of raster.
+
 Configuration
 -------------
 
@@ -506,7 +511,9 @@ not video is present.
   raster is steady.
 * Abort: if ``mbist_en`` falls before the March ends, the run is reported as
   an event word with bit 2 set, followed by the 32 result words, each with
-  fail set and address 8'hFF unless a failure was already latched.
+  fail set and address 8'hFF unless a read of this run has latched a
+  failure. The result words never carry an address latched by an earlier
+  run, however soon after the rise the abort comes.
   A read has latched its failure when it was compared before the abort
   reached the collars. Operation k of the March (from 0, so the first read
   of address A is operation 256 + 2A) is sampled at the partition pins at

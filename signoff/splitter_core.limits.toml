@@ -27,6 +27,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
+# Scan capture: test_mode high, scan_en low, one pulse of the tester's clock
+[[timing.clock]]
+name = ["pix_clk", "bus_clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+optional = true
+
 [[timing.port]]
 name = ["rx_*"]
 modes = ["func", "mbist"]
