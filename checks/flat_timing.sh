@@ -26,7 +26,7 @@ fi
 # One session for each mode and corner, as sign-off times them.
 # FLAT_MODES and FLAT_CORNERS narrow the list for a bad-input case.
 sessions=()
-for mode in ${FLAT_MODES:-func mbist shift}; do
+for mode in ${FLAT_MODES:-func mbist shift capture}; do
   for corner in ${FLAT_CORNERS:-SS FF}; do
     sessions+=("$mode $corner")
   done

@@ -17,10 +17,10 @@ if ! command -v sta > /dev/null; then
   exit 1
 fi
 
-# Setup at the slow corner and hold at the fast one, in both modes that
-# use the partition's budgets
+# Setup at the slow corner and hold at the fast one, in the functional
+# modes and in shift, where the scan pins carry data at the tester's clock
 sessions=()
-for mode in func mbist; do
+for mode in ${BUDGET_MODES:-func mbist shift}; do
   for corner in SS FF; do
     sessions+=("$mode $corner")
   done

@@ -179,6 +179,7 @@ $reader eval {
   set clocks {}
   set delays {}
   set cases {}
+  set exceptions {}
   rename source tcl_source
   proc source { file } {
     if { [file normalize $file] != $::helper } {
@@ -220,6 +221,21 @@ $reader eval {
   proc set_output_delay { args } {
     port_delay output $args
   }
+  proc set_max_delay { args } {
+    port_exception set_max_delay $args
+  }
+  proc set_false_path { args } {
+    port_exception set_false_path $args
+  }
+  proc port_exception { command words } {
+    for { set at 0 } { $at < [llength $words] } { incr at } {
+      if { [lindex $words $at] in {-from -to} } {
+        foreach port [lindex $words [incr at]] {
+          dict lappend ::exceptions $port "$command $words"
+        }
+      }
+    }
+  }
   proc port_delay { direction words } {
     set sides {min max}
     set clock ""
@@ -257,6 +273,7 @@ if { [catch { $reader eval [list source $channel_sdc] } message] } {
 }
 set budgets [$reader eval { set delays }]
 set port_cases [$reader eval { set cases }]
+set port_exceptions [$reader eval { set exceptions }]
 set channel_clocks [$reader eval { set clocks }]
 interp delete $reader
 puts "partition budgets from $channel_sdc"
@@ -451,6 +468,14 @@ foreach channel $channels {
       puts "MISS $check $mode $corner $label: the partition's SDC holds it at [dict get $port_cases $port], and the top does not"
       dict lappend summary [list $channel $group] [list missed $port]
       set ok 0
+      continue
+    }
+    # A port that the partition's SDC takes out of its budget by an
+    # exception (the scan ports outside shift and capture) is not judged
+    # against the budget in this mode.
+    if { [dict exists $port_exceptions $port] } {
+      puts "NOT TIMED $mode $corner $label: the partition's SDC sets [join [lsort -unique [dict get $port_exceptions $port]] {; }]"
+      dict lappend summary [list $channel $group] [list untimed $port]
       continue
     }
     if { ![dict exists $budgets $port $delay] } {

@@ -73,10 +73,10 @@ Clocks and modes
      - ``bus_clk``
      - 1.000 ns, asynchronous to ``pix_clk``
      - the two bus stations only
-   * - shift
+   * - tester
      - both ports
      - 10 ns (100 MHz)
-     - every scan flop, in scan shift
+     - every scan flop, in scan shift and capture
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +101,16 @@ Clocks and modes
      - 1
      - 0
      - scan chains, with both clock ports carrying the tester's clock
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - one capture pulse of the tester's clock on both ports: every
+       functional path, with the SRAMs bypassed and the clock gates open
 
 Setup uncertainty is 3% of the period (25.25 ps on ``pix_clk``, 30 ps on
-``bus_clk``, 300 ps in ``shift``) and hold uncertainty is 8 ps. Timing is
+``bus_clk``, 300 ps in ``shift`` and ``capture``) and hold uncertainty is
+8 ps. Timing is
 signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The SRAM
 has only a typical view, so its arcs carry a 10% derate.
 
@@ -111,11 +118,25 @@ No data crosses between ``pix_clk`` and ``bus_clk``, and the two are
 declared asynchronous. The asynchronous inputs are the two resets and
 ``mbist_en``, each behind a two-flop synchronizer, and the static test pins.
 
-The BIST select is held by case analysis in ``func`` and ``mbist``, on the
-partition's ``mbist_en`` port and at the top on the partitions'
-``mbist_en`` pins. The two modes therefore time different paths into the
-SRAM pins. Neither mode times the select while it changes, and the section
-Memory BIST below explains how the collars make that change safe.
+The BIST select is left free in ``func`` and ``mbist``. Each partition
+registers it at its pin, so its change is timed as one register to the next,
+and the section Memory BIST below explains how the collars make that change
+safe. ``capture`` holds it low, as the patterns do.
+
+``capture`` is the only mode that times the paths which ``test_mode`` opens:
+the collars' bypass registers in place of the SRAM read data, and the test
+enables of the clock gates. Hold at the capture pulse decides whether
+stuck-at patterns pass on a tester, so it is signed off at FF like every
+other hold check.
+
+The scan ports carry data only at the tester's clock, in ``shift`` and
+``capture``, and their budgets are set there (30% of the tester period
+outside at the top, 65% at the partition, as for every partition pin). In
+``func`` and ``mbist`` ``scan_en`` is held low, so no scan input is captured
+and nothing observes a scan output. Their pixel-clock budgets would have no
+requirement behind them, so both levels bound those paths by one tester
+period with no hold check instead. A false path would not serve, because it
+would leave the first flop of each chain without a check.
 
 Resets
 ------
@@ -539,9 +560,34 @@ Pins
 ~~~~
 
 Each partition's inputs are in the middle of its spine edge and its outputs
-in the middle of its far edge, on M5. The top's north and south pins stand
-directly over those of their partition. Its west and east pins lie within
-the spine's span where possible.
+in the middle of its far edge, on M5. At the top the specification's sides
+hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - video input, bus input, clocks, resets, ``test_mode``, ``scan_en``,
+       ``mbist_en`` and every scan pin, ``scan_in[35:0]`` and
+       ``scan_out[35:0]``
+   * - east
+     - status and bus output
+   * - north
+     - ``tx0`` to ``tx3``, each directly over its partition's output pins
+   * - south
+     - ``tx4`` to ``tx7``, each directly under its partition's output pins
+
+The west and east pins alternate between M4 and M6 from the spine's centre
+outward, so they lie within the spine's span. The partitions' chains run to
+the west edge along the spine, the chains of the northern partitions on the
+north side of the other west pins and those of the southern partitions on
+the south side. Each scan wire is up to about 560 um long, which the
+tester's clock allows, because scan ports are timed only in ``shift`` and
+``capture``. Up to release 1.0 the partitions' scan pins stood at the north
+and south edges over their partitions, against the specification, to meet
+a pixel-clock budget that those ports do not need.
 
 Spine tracks
 ~~~~~~~~~~~~

@@ -24,6 +24,10 @@ sdc = ["constraints/output_channel/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/output_channel/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/output_channel/capture.sdc"]
+
 # PORTS
 # Drivers and loads of every port, clocks included
 [[timing.port]]
@@ -33,11 +37,19 @@ load_ff = 4
 
 # The partition's own budget: 35% of the period inside, 65% outside
 [[timing.port]]
-name = ["vin_*", "pix_rst", "cfg_*", "mbist_en", "mbist_op", "mbist_addr", "mbist_data", "scan_in"]
+name = ["vin_*", "pix_rst", "cfg_*", "mbist_en", "mbist_op", "mbist_addr", "mbist_data"]
 input_pct = [0.0, 65.0]
 
 [[timing.port]]
-name = ["vout_*", "mbist_result_*", "scan_out"]
+name = ["vout_*", "mbist_result_*"]
+output_pct = [0.0, 65.0]
+
+# Scan ports carry data only at the tester's clock, in shift and capture.
+# In func and mbist their SDC bounds them by one tester period instead.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 
 # SCAN

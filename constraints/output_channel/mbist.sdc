@@ -12,6 +12,22 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] clocks.sdc]
 
 # SCAN PORTS
-# The scan ports keep their budgets here too. The scan input pins of the
-# stitched flops keep their setup arcs with scan_en low, so a false path
-# from scan_in would leave the first flop of each chain unconstrained.
+# The scan ports carry data only at the tester's 100 MHz clock, and are
+# timed against it in shift and capture. Here scan_en is held low, so no
+# scan input is captured and nothing observes a scan output, and the pixel
+# budgets of clocks.sdc have no requirement behind them. They are replaced
+# by a bound of one tester period with no hold check. A false path would
+# leave the first flop of each chain without a check, since the SI pins of
+# the stitched flops keep their setup arcs with scan_en low.
+# The timing views keep the budgets, since the top times its scan ports
+# through them in shift and capture.
+if {![info exists ::abstract_view]} {
+    # One tester period from every scan input
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
+    # No hold check, since no scan input is captured with scan_en low
+    set_false_path -hold -from [get_ports scan_in*]
+    # One tester period to every scan output
+    set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
+    # No hold check, since nothing observes a scan output with scan_en low
+    set_false_path -hold -to [get_ports scan_out*]
+}

@@ -1,5 +1,5 @@
 set corner $::env(ARRIVAL_CORNER)
-set netlist $::env(ARRIVAL_NETLIST)
+set database $::env(ARRIVAL_DB)
 set spef $::env(ARRIVAL_SPEF)
 set partition_liberty $::env(ARRIVAL_PARTITION_LIB)
 set sdc_file $::env(ARRIVAL_SDC)
@@ -14,7 +14,7 @@ proc stop { message } {
   exit 1
 }
 
-foreach file [list $netlist $spef $partition_liberty $sdc_file] {
+foreach file [list $database $spef $partition_liberty $sdc_file] {
   if { ![file readable $file] } {
     stop "$file not found"
   }
@@ -40,15 +40,11 @@ foreach library [concat $kit_libraries [list $partition_liberty]] {
   }
 }
 
-# Libraries are told apart by the file that they came from. The partition's
-# view holds one cell, and its instances are the partitions.
-set kit_library_names {}
+# The partition's view holds one cell, and its instances are the
+# partitions.
 set partition_library ""
 foreach library [get_libs *] {
-  set file [get_property $library filename]
-  if { $file in $kit_libraries } {
-    lappend kit_library_names [get_name $library]
-  } elseif { $file == $partition_liberty } {
+  if { [get_property $library filename] == $partition_liberty } {
     set partition_library [get_name $library]
   }
 }
@@ -61,12 +57,11 @@ if { [llength $partition_cells] != 1 } {
 }
 set partition_cell [get_name [lindex $partition_cells 0]]
 
-# NETLIST
-if { [catch { read_verilog $netlist } message] } {
-  stop "reading $netlist: $message"
-}
-if { [catch { link_design splitter_core } message] } {
-  stop "linking splitter_core: $message"
+# LAYOUT
+# The top's final database, with the partitions as blocks, as the sign-off
+# reads it, so that the helper's mean leaves the blocks out.
+if { [catch { read_db $database } message] } {
+  stop "reading $database: $message"
 }
 set unresolved {}
 foreach instance [get_cells *] {
@@ -79,22 +74,15 @@ if { [llength $unresolved] > 0 } {
 }
 set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition_cell"] { get_full_name $cell }]]
 if { [llength $partitions] == 0 } {
-  stop "no instance of $partition_cell in $netlist"
+  stop "no instance of $partition_cell in $database"
 }
-
-# Every cell that is not the kit's (the partitions, and any SRAM) is left
-# out of the top's register means.
-set foreign_cells {}
-foreach instance [get_cells *] {
-  set library [get_name [get_property [get_lib_cells -of_objects $instance] library]]
-  if { $library ni $kit_library_names } {
-    set name [get_property $instance ref_name]
-    if { $name ni $foreign_cells } {
-      lappend foreign_cells $name
-    }
+set blocks {}
+foreach instance [[ord::get_db_block] getInsts] {
+  if { [[$instance getMaster] isBlock] } {
+    lappend blocks [$instance getName]
   }
 }
-puts "linked splitter_core: [llength $partitions] instances of $partition_cell; left out of the register means: $foreign_cells"
+puts "linked splitter_core: [llength $partitions] instances of $partition_cell, [llength $blocks] blocks left out of the register means"
 
 # PARASITICS AND CONSTRAINTS
 # The SDC measures the mean arrival for its port budgets when it is read,
@@ -106,7 +94,7 @@ set ::clock_tree_built 1
 if { [catch { read_sdc $sdc_file } message] } {
   stop "reading $sdc_file: $message"
 }
-if { [info commands ::clock_arrival::latencies] == "" } {
+if { [info commands mean_clock_arrival] == "" } {
   stop "$sdc_file did not load the sign-off's clock arrival helper"
 }
 foreach clock {pix_clk bus_clk} {
@@ -143,25 +131,25 @@ foreach partition $partitions {
 }
 
 # TOP REGISTERS
-# The sign-off's definition of the mean arrival (midway between early and
-# late at each register, then the mean), from the helper that the SDC
-# sources. Clock gates are no sinks there.
-set latencies [::clock_arrival::latencies $foreign_cells]
+# The sign-off's mean arrival (midway between early and late at each
+# register, then the mean over the top's own registers), from the public
+# procedure of the helper that the SDC sources. The count is of the clock
+# pins of the top's own registers.
 set register_rows {}
 foreach clock {pix_clk bus_clk} {
-  if { ![dict exists $latencies $clock] } {
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [get_name [get_property $pin instance]] ni $blocks } {
+      incr count
+    }
+  }
+  if { $count == 0 } {
     stop "$clock reaches none of the top's registers"
   }
-  set sum 0.0
-  set count 0
-  dict for {pin corners} [dict get $latencies $clock] {
-    if { [dict size $corners] != 1 } {
-      stop "[get_full_name $pin] has [dict size $corners] analysis corners, one expected"
-    }
-    set sum [expr { $sum + [lindex [dict values $corners] 0] }]
-    incr count
+  if { [catch { mean_clock_arrival $clock } mean] } {
+    stop "mean_clock_arrival $clock: $mean"
   }
-  lappend register_rows [format "registers\t%s\t%d\t%.3f" $clock $count [sta::time_sta_ui [expr { $sum / $count }]]]
+  lappend register_rows [format "registers\t%s\t%d\t%.3f" $clock $count $mean]
 }
 
 # RESULT

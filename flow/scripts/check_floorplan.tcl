@@ -234,10 +234,7 @@ proc planned_side { level name } {
   if { [regexp {^(sts_|fb_out_)} $name] } {
     return east
   }
-  # Scan bits 4p+4 to 4p+7 belong to partition p and stand over it.
-  if { [regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction bit] && $bit >= 4 } {
-    return [expr { ($bit - 4) / 4 < 4 ? "north" : "south" }]
-  }
+  # Inputs, scan, test, clocks and resets, the partitions' scan bits too
   return west
 }
 

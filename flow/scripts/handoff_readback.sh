@@ -72,7 +72,7 @@ fi
 sessions=()
 for level in output_channel splitter_core; do
   for corner in SS TT FF; do
-    for mode in ${HANDOFF_MODES:-func mbist shift}; do
+    for mode in ${HANDOFF_MODES:-func mbist shift capture}; do
       sessions+=("$level $corner $mode")
     done
   done

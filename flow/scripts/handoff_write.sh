@@ -28,7 +28,7 @@ put() {
 # SOURCES
 corners=(SS TT FF)
 declare -A liberty=([SS]=slow [TT]=typical [FF]=fast)
-read -r -a modes <<< "${HANDOFF_MODES:-func mbist shift}"
+read -r -a modes <<< "${HANDOFF_MODES:-func mbist shift capture}"
 sources=(
   "$HANDOFF_CHANNEL_VIEWS/output_channel.lef"
   "$HANDOFF_CHANNEL_GDS"

@@ -78,5 +78,19 @@ proc annotate_partition_budgets { } {
       }
     }
   }
+  # The budget's latencies were measured with the partition's derates, and
+  # the timer derates an annotated arc once more (run 21's flow read up to
+  # 21 ps more setup and hold pessimism than check-partition-budgets), so
+  # the partitions' own cell derate is 1 while the budgets stand in.
+  set_timing_derate -early -cell_delay 1.0 $partitions
+  set_timing_derate -late -cell_delay 1.0 $partitions
   utl::info FLW 982 "partition budgets: $arcs output arcs annotated, $constant outputs without a clocked arc"
+}
+
+# Back to the views, with the SDC's derates on the partitions' arcs
+proc release_partition_budgets { } {
+  sta::remove_delay_slew_annotations
+  set partitions [get_cells -filter "ref_name == output_channel"]
+  set_timing_derate -early -cell_delay 0.95 $partitions
+  set_timing_derate -late -cell_delay 1.05 $partitions
 }

@@ -465,5 +465,5 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef
 eco_parasitics $::env(RESULTS_DIR)/6_eco.spef
 eco_slack after
-sta::remove_delay_slew_annotations
+release_partition_budgets
 eco_slack "after, through the views"

@@ -77,44 +77,26 @@ proc place_edge { names x centre } {
   }
 }
 
-# PARTITION SCAN PORTS
-# A scan port wired straight to a partition's scan pin stands on M7 at the
-# north (k < 4) or south (k >= 4) die edge, at that pin's x. The partition's
-# scan pins face the spine, so the port's wire runs over the partition on
-# M7, which the partitions leave free, about 140 um. From the west edge,
-# run 14 reached u_channel7 over 560 um and missed setup in func by 161 ps.
-# M7 keeps these ports off the M5 tracks of the tx pins on the same edges.
-set placed_scan 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if { ![regexp {^scan_(in|out)\[} $name] } {
-    continue
-  }
-  set target NULL
-  foreach iterm [[$bterm getNet] getITerms] {
-    if { [[[$iterm getInst] getMaster] getName] == "output_channel" } {
-      set target $iterm
+# WEST AND EAST GROUPS
+# Bus bits run in order from south to north, with the clocks, resets, test
+# and scan pins in the middle of the west edge. The scan pins of the
+# northern partitions stand north of the others and those of the southern
+# partitions south, so that each chain's wires leave along its own side of
+# the spine.
+proc scan_partition { block name } {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] == "output_channel"
+         && [regexp {u_channel([0-7])} [[$iterm getInst] getName] -> partition] } {
+      return $partition
     }
   }
-  if { $target == "NULL" } {
-    continue
-  }
-  if { ![regexp {u_channel([0-7])} [[$target getInst] getName] -> partition] } {
-    utl::error FLW 983 "$name reaches [[$target getInst] getName], which is not a numbered partition"
-  }
-  set box [$target getBBox]
-  set x [expr { ([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0 }]
-  set y [expr { $partition < 4 ? $die_uy : $die_ly }]
-  place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size {0.032 0.256} \
-    -force_to_die_boundary
-  incr placed_scan
+  return ""
 }
 
-# WEST AND EAST GROUPS
-# Bus bits run in order from south to north, with the clocks, resets and
-# test pins in the middle of the west edge.
 set west_bus {}
 set west_other {}
+set west_north_scan {}
+set west_south_scan {}
 set east {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -128,19 +110,25 @@ foreach bterm [$block getBTerms] {
     lappend east $name
   } elseif { [string match fb_in_* $name] } {
     lappend west_bus $name
+  } elseif { [regexp {^scan_(in|out)\[} $name] && [set partition [scan_partition $block $name]] != "" } {
+    if { $partition < 4 } {
+      lappend west_north_scan $name
+    } else {
+      lappend west_south_scan $name
+    }
   } else {
     lappend west_other $name
   }
 }
 set west_bus [lsort -dictionary $west_bus]
 set half [expr { [llength $west_bus] / 2 }]
-set west [concat [lrange $west_bus 0 [expr { $half - 1 }]] [lsort -dictionary $west_other] \
-  [lrange $west_bus $half end]]
+set west [concat [lrange $west_bus 0 [expr { $half - 1 }]] [lsort -dictionary $west_south_scan] \
+  [lsort -dictionary $west_other] [lsort -dictionary $west_north_scan] [lrange $west_bus $half end]]
 
 place_edge $west $die_lx $spine_centre
 place_edge [lsort -dictionary $east] $die_ux $spine_centre
-utl::info FLW 981 [format "%d output pins over their partitions, %d scan pins over their partitions, %d west and %d east pins" \
-  $placed_outputs $placed_scan [llength $west] [llength $east]]
+utl::info FLW 981 [format "%d output pins over their partitions, %d west pins (%d partition scan pins) and %d east pins" \
+  $placed_outputs [llength $west] [expr { [llength $west_north_scan] + [llength $west_south_scan] }] [llength $east]]
 
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] ni {FIRM LOCKED} } {
