@@ -21,6 +21,7 @@ package splitter_model_pkg;
     int period;
     int de_start;       // -1 for a blanking line
     int width;          // DE cycles seen so far
+    bit split;          // DE rose again after its first run
     int frame;
     int active_line;    // y, -1 for a blanking line
   } line_t;
@@ -131,6 +132,7 @@ package splitter_model_pkg;
     int fault_move_cycle;    // from here the fault sits at the complement address
     int fault_end_cycle;     // from here no macro has a fault
     int bist_starts[$];
+    int bist_ends[$];        // cycle of the fall, -1 while the run lasts
     bit bist_aborted[$];
 
     tx_expect_t expected [OUTPUTS];
@@ -286,6 +288,8 @@ package splitter_model_pkg;
               frames[current_frame].first_pixel = e;
             frames[current_frame].active_count = frames[current_frame].active_count + 1;
           end
+        end else if (!previous_de) begin
+          lines[current_line].split = 1'b1;
         end
         pixel_of[e] = lines[current_line].width;
         lines[current_line].width = lines[current_line].width + 1;
@@ -345,6 +349,10 @@ package splitter_model_pkg;
         end else if (width != frames[f].width || offset != frames[f].offset) begin
           frames[f].width_uniform = 1'b0;
         end
+        // A second DE run in one line is a change of raster even when the
+        // total width and the first offset match.
+        if (lines[current_line].split)
+          frames[f].width_uniform = 1'b0;
         if (width > frames[f].max_width)
           frames[f].max_width = width;
       end
@@ -356,6 +364,7 @@ package splitter_model_pkg;
       line.period = 0;
       line.de_start = -1;
       line.width = 0;
+      line.split = 1'b0;
       line.frame = current_frame;
       line.active_line = -1;
       lines.push_back(line);
@@ -507,6 +516,7 @@ package splitter_model_pkg;
             bist_start = e;
             bist_holding = 1'b1;
             bist_starts.push_back(e);
+            bist_ends.push_back(-1);
             bist_aborted.push_back(1'b0);
             cause(e);
           end
@@ -527,6 +537,7 @@ package splitter_model_pkg;
             bist_state = 0;
             bist_holding = 1'b0;
             last_exit = e + 2;
+            bist_ends[$] = e;
           end
         end
         default: begin
@@ -534,6 +545,7 @@ package splitter_model_pkg;
             bist_state = 0;
             bist_holding = 1'b0;
             last_exit = e + 2;
+            bist_ends[$] = e;
           end
         end
       endcase

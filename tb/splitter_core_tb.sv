@@ -114,6 +114,9 @@ module splitter_core_tb;
   // BENCH STATE
 
   splitter_stimulus stimulus;
+  splitter_stimulus later;
+  string            later_name;
+  int               later_seed = 1;
   splitter_model    model;
   string            test_name = "workload";
   int               seed = 1;
@@ -121,6 +124,8 @@ module splitter_core_tb;
   int               errors = 0;
   bit               pix_done = 1'b0;
   int               warnings_at_check = 0;
+  int               warnings_unjudged = 0;
+  bit               closing = 1'b0;
 
   // Output checks
   bit dropped [8] = '{default: 1'b0};
@@ -147,7 +152,9 @@ module splitter_core_tb;
 
   function void fail(string message);
     errors = errors + 1;
-    if (errors <= report_limit)
+    // The closing checks always print, so that a flood of output
+    // mismatches cannot hide a missing event or report word.
+    if (errors <= report_limit || closing)
       $display("MISMATCH %0.3f ns: %s", $realtime, message);
   endfunction
 
@@ -183,7 +190,7 @@ module splitter_core_tb;
       expected = model.expected[k];
       got_valid = tx_valid[k];
       got_data = tx_data[k];
-      if (t < stimulus.check_from)
+      if (!stimulus.judged(t))
         continue;
       zero = !got_valid && got_data == '0;
       if (!expected.either) begin
@@ -216,7 +223,7 @@ module splitter_core_tb;
     status_entry_t entry;
     ready = stimulus.sts_ready[t];
 
-    if (t >= stimulus.check_from) begin
+    if (stimulus.judged(t)) begin
       if (!sts_valid && sts_data != 16'h0000)
         fail($sformatf("cycle %0d sts_data %h while sts_valid is low", t, sts_data));
       if (status_held && !(t >= 4 && !stimulus.pix_rst_n[t-4]))
@@ -247,7 +254,7 @@ module splitter_core_tb;
       end
     end
 
-    if (t < stimulus.check_from || !sts_valid || !ready)
+    if (!stimulus.judged(t) || !sts_valid || !ready)
       return;
 
     // Raster events have no exact cycle, so they are checked against their windows.
@@ -267,6 +274,35 @@ module splitter_core_tb;
     received.push_back(entry);
   endfunction
 
+  // The run whose report an entry belongs to is the last one to start before it entered the FIFO.
+  function string bist_run_of(int cycle);
+    int run;
+    run = -1;
+    foreach (model.bist_starts[i])
+      if (model.bist_starts[i] < cycle)
+        run = i;
+    if (run < 0)
+      return "no run";
+    if (model.bist_aborted[run])
+      return $sformatf("run from cycle %0d aborted at cycle %0d, %0d cycles after the rise", model.bist_starts[run],
+                       model.bist_ends[run], model.bist_ends[run] - model.bist_starts[run]);
+    return $sformatf("whole run from cycle %0d", model.bist_starts[run]);
+  endfunction
+
+  function string describe_status(status_entry_t entry);
+    string items [4];
+    items = '{"line period", "active width", "lines per frame", "active lines"};
+    if (entry.word[15])
+      return $sformatf("measurement of %s", items[entry.word[14:13]]);
+    if (entry.word[14])
+      return $sformatf("BIST result of macro %0d, %s", entry.word[13:9], bist_run_of(entry.cycle));
+    if (entry.word[13:12] == 2'b01)
+      return $sformatf("raster and test event, %s", bist_run_of(entry.cycle));
+    if (entry.word[13:12] == 2'b00)
+      return $sformatf("packet error of output %0d", entry.word[11:9]);
+    return "lost measurements";
+  endfunction
+
   function void match_status(int t);
     status_entry_t expected;
     status_entry_t got;
@@ -276,8 +312,8 @@ module splitter_core_tb;
       expected = model.status.entered[expected_index];
       got = received.pop_front();
       if ((got.word & ~expected.mask) != (expected.word & ~expected.mask))
-        fail($sformatf("cycle %0d status word %h, expected %h (mask %h) queued at cycle %0d", got.cycle,
-                       got.word, expected.word, expected.mask, expected.cycle));
+        fail($sformatf("cycle %0d status word %h, expected %h (mask %h) queued at cycle %0d (%s)", got.cycle,
+                       got.word, expected.word, expected.mask, expected.cycle, describe_status(expected)));
       expected_index = expected_index + 1;
     end
     if (received.size() != 0 && received[0].cycle < t - 300) begin
@@ -293,11 +329,11 @@ module splitter_core_tb;
     for (int k = 0; k < 8; k++)
       any_valid = any_valid | tx_valid[k];
     foreach (stimulus.pix_resets[i]) begin
-      if (t >= stimulus.pix_resets[i].fall + 5 && t <= stimulus.pix_resets[i].rise + 4 && t >= stimulus.check_from)
+      if (t >= stimulus.pix_resets[i].fall + 5 && t <= stimulus.pix_resets[i].rise + 4 && stimulus.judged(t))
         assert (!any_valid)
         else fail($sformatf("cycle %0d tx valid %0d cycles after pix_rst_n fell", t,
                             t - stimulus.pix_resets[i].fall));
-      if (t >= stimulus.pix_resets[i].fall + 4 && t <= stimulus.pix_resets[i].rise + 3 && t >= stimulus.check_from)
+      if (t >= stimulus.pix_resets[i].fall + 4 && t <= stimulus.pix_resets[i].rise + 3 && stimulus.judged(t))
         assert (!sts_valid)
         else fail($sformatf("cycle %0d sts_valid %0d cycles after pix_rst_n fell", t,
                             t - stimulus.pix_resets[i].fall));
@@ -309,8 +345,11 @@ module splitter_core_tb;
     int format;
     int last;
     int over;
-    if (t < stimulus.check_from)
+    if (!stimulus.judged(t)) begin
+      latency_armed = '{default: 1'b0};
+      latency_previous_vsync = '{default: 1'b0};
       return;
+    end
     for (int k = 0; k < 8; k++) begin
       if (!tx_valid[k])
         continue;
@@ -345,7 +384,9 @@ module splitter_core_tb;
   endfunction
 
   task automatic run_pixel_domain();
+    int warnings_before;
     for (int t = 0; t < stimulus.cycles; t++) begin
+      warnings_before = model.warnings;
       if (t > 0) begin
         @(negedge pix_clk);
         model.expect_outputs(t);
@@ -367,6 +408,8 @@ module splitter_core_tb;
         bist_ready_high = 1'b1;
         bist_watched = bist_watched + 1;
       end
+      if (t > stimulus.check_from && !stimulus.judged(t))
+        warnings_unjudged = warnings_unjudged + model.warnings - warnings_before;
     end
     pix_done = 1'b1;
   endtask
@@ -379,7 +422,7 @@ module splitter_core_tb;
 
   function void check_bus(int e);
     bit expected_valid;
-    if (e < 2 || e < stimulus.bus_check_from)
+    if (e < 2 || !stimulus.bus_judged(e))
       return;
     expected_valid = stimulus.fb_valid[e-2] && !station_reset(e-2) && !station_reset(e-1);
     if (fb_out_valid != expected_valid || fb_out_data != stimulus.fb_data[e-2])
@@ -419,6 +462,7 @@ module splitter_core_tb;
     int from;
 
     match_status(stimulus.cycles);
+    closing = 1'b1;
     foreach (received[i])
       fail($sformatf("cycle %0d status word %h was never expected", received[i].cycle, received[i].word));
     for (int i = expected_index; i < model.status.entered.size(); i++)
@@ -431,8 +475,9 @@ module splitter_core_tb;
                        stimulus.windows[i].first, stimulus.windows[i].last));
     if (stimulus.errors != 0)
       fail($sformatf("%0d errors in building the stimulus", stimulus.errors));
-    if (model.warnings != warnings_at_check)
-      fail($sformatf("%0d model warnings while outputs were judged", model.warnings - warnings_at_check));
+    if (model.warnings - warnings_unjudged != warnings_at_check)
+      fail($sformatf("%0d model warnings while outputs were judged",
+                     model.warnings - warnings_unjudged - warnings_at_check));
 
     if (stimulus.measure_throughput) begin
       pixels_in = 0;
@@ -491,13 +536,23 @@ module splitter_core_tb;
     void'($value$plusargs("report_limit=%d", report_limit));
     stimulus = new(test_name, seed, pix_period_ns);
     stimulus.build();
+    if ($value$plusargs("then=%s", later_name)) begin
+      void'($value$plusargs("then_seed=%d", later_seed));
+      later = new(later_name, later_seed, pix_period_ns);
+      later.build();
+      stimulus.append(later);
+    end
     model = new(stimulus.cycles);
     declare_faults();
     foreach (stimulus.causes[i])
       model.declare_cause(stimulus.causes[i]);
     foreach (stimulus.windows[i])
       window_seen.push_back(2'b00);
-    $display("BENCH test %s seed %0d, %0d cycles of %0.4f ns", test_name, seed, stimulus.cycles, pix_period_ns);
+    if (later != null)
+      $display("BENCH test %s seed %0d then %s seed %0d, %0d cycles of %0.4f ns", test_name, seed, later_name,
+               later_seed, stimulus.cycles, pix_period_ns);
+    else
+      $display("BENCH test %s seed %0d, %0d cycles of %0.4f ns", test_name, seed, stimulus.cycles, pix_period_ns);
 
     pix_clk = 1'b0;
     bus_clk = 1'b0;

@@ -25,6 +25,11 @@ package splitter_stimulus_pkg;
     int rise;    // first edge that samples it high again
   } reset_pulse_t;
 
+  typedef struct {
+    int first;
+    int last;
+  } cycle_range_t;
+
   // Packet kinds
   localparam int PACKET_GOOD = 0;
   localparam int PACKET_BAD_HEADER = 1;
@@ -49,6 +54,8 @@ package splitter_stimulus_pkg;
                                     vsync_lines: 1, first_active: 0, active_lines: 1};
   localparam raster_t FULL_WIDTH = '{period: 4104, hsync_width: 2, de_offset: 4, width: 4096, lines: 2,
                                      vsync_lines: 1, first_active: 0, active_lines: 1};
+  localparam raster_t DE_TO_LINE_END = '{period: 24, hsync_width: 2, de_offset: 4, width: 20, lines: 12,
+                                         vsync_lines: 2, first_active: 2, active_lines: 8};
 
   class splitter_stimulus;
 
@@ -82,6 +89,8 @@ package splitter_stimulus_pkg;
     reset_pulse_t  bus_resets[$];
     int            check_from;
     int            bus_check_from;
+    cycle_range_t  unjudged[$];        // the opening cycles of a test played after another
+    cycle_range_t  bus_unjudged[$];
     bit            measure_throughput;
     int            throughput_from;
     bit            fine_coefficients;
@@ -208,6 +217,86 @@ package splitter_stimulus_pkg;
     function void set_mbist(int first, int last, bit value);
       for (int c = first; c <= last && c < cycles; c++)
         mbist_en[c] = value;
+    endfunction
+
+    function bit judged(int cycle);
+      if (cycle < check_from)
+        return 1'b0;
+      foreach (unjudged[i])
+        if (cycle >= unjudged[i].first && cycle <= unjudged[i].last)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit bus_judged(int edge_index);
+      if (edge_index < bus_check_from)
+        return 1'b0;
+      foreach (bus_unjudged[i])
+        if (edge_index >= bus_unjudged[i].first && edge_index <= bus_unjudged[i].last)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // SEQUENCES
+
+    // Plays another test after this one, so that a single run holds both.
+    // The later test opens with its own resets, and its cycles before its
+    // own check_from are not judged, as when it runs alone.
+    function void append(splitter_stimulus part);
+      int offset;
+      int bus_offset;
+      offset = cycles;
+      bus_offset = bus_edge(offset);
+      $display("STIMULUS test %s starts at cycle %0d, and its own cycles above count from there", part.test, offset);
+
+      rx_data = new[offset + part.cycles](rx_data);
+      rx_de = new[offset + part.cycles](rx_de);
+      rx_hsync = new[offset + part.cycles](rx_hsync);
+      rx_vsync = new[offset + part.cycles](rx_vsync);
+      rx_pkt = new[offset + part.cycles](rx_pkt);
+      sts_ready = new[offset + part.cycles](sts_ready);
+      mbist_en = new[offset + part.cycles](mbist_en);
+      pix_rst_n = new[offset + part.cycles](pix_rst_n);
+      for (int c = 0; c < part.cycles; c++) begin
+        rx_data[offset + c] = part.rx_data[c];
+        rx_de[offset + c] = part.rx_de[c];
+        rx_hsync[offset + c] = part.rx_hsync[c];
+        rx_vsync[offset + c] = part.rx_vsync[c];
+        rx_pkt[offset + c] = part.rx_pkt[c];
+        sts_ready[offset + c] = part.sts_ready[c];
+        mbist_en[offset + c] = part.mbist_en[c];
+        pix_rst_n[offset + c] = part.pix_rst_n[c];
+      end
+
+      fb_data = new[bus_offset + part.bus_cycles](fb_data);
+      fb_valid = new[bus_offset + part.bus_cycles](fb_valid);
+      bus_rst_n = new[bus_offset + part.bus_cycles](bus_rst_n);
+      for (int c = 0; c < part.bus_cycles; c++) begin
+        fb_data[bus_offset + c] = part.fb_data[c];
+        fb_valid[bus_offset + c] = part.fb_valid[c];
+        bus_rst_n[bus_offset + c] = part.bus_rst_n[c];
+      end
+
+      foreach (part.frame_starts[i])
+        frame_starts.push_back(part.frame_starts[i] + offset);
+      foreach (part.causes[i])
+        causes.push_back(part.causes[i] + offset);
+      foreach (part.windows[i])
+        windows.push_back('{first: part.windows[i].first + offset, last: part.windows[i].last + offset,
+                            allowed: part.windows[i].allowed, required: part.windows[i].required});
+      foreach (part.pix_resets[i])
+        pix_resets.push_back('{fall: part.pix_resets[i].fall + offset, rise: part.pix_resets[i].rise + offset});
+      foreach (part.bus_resets[i])
+        bus_resets.push_back('{fall: part.bus_resets[i].fall + bus_offset,
+                               rise: part.bus_resets[i].rise + bus_offset});
+      unjudged.push_back('{first: offset, last: offset + part.check_from - 1});
+      bus_unjudged.push_back('{first: bus_offset, last: bus_offset + part.bus_check_from - 1});
+      if (measure_throughput || part.measure_throughput)
+        fail("a test that measures throughput must run alone");
+      errors = errors + part.errors;
+      cycles = offset + part.cycles;
+      bus_cycles = bus_offset + part.bus_cycles;
+      test = {test, " then ", part.test};
     endfunction
 
     // RASTER
@@ -389,6 +478,9 @@ package splitter_stimulus_pkg;
         "reset_bus": build_reset_bus();
         "reset_both": build_reset_both();
         "raster": build_raster();
+        "raster_full_de": build_raster_full_de();
+        "raster_split_de": build_raster_split_de();
+        "bist_abort_early": build_bist_abort_early();
         "sts_stall": build_sts_stall();
         "frame420": build_frame420();
         "random": build_random();
@@ -522,6 +614,33 @@ package splitter_stimulus_pkg;
       // cleared the results of the run before.
       pix_reset(5790, 4);
       set_mbist(5820, 5838, 1'b1);
+    endfunction
+
+    // Whole runs that latch a failure in every macro, each followed with no
+    // reset by a run aborted 18 to 21 cycles after its rise (or over
+    // +bist_abort_from to +bist_abort_to). Every aborted run must report
+    // 8'hFF, never the address of the whole run before it.
+    function void build_bist_abort_early();
+      int start;
+      int first;
+      int last;
+      first = 18;
+      last = 21;
+      void'($value$plusargs("bist_abort_from=%d", first));
+      void'($value$plusargs("bist_abort_to=%d", last));
+      if (first < 1 || last < first || last > BIST_COMPARE_CYCLES + 255)
+        fail($sformatf("abort offsets %0d to %0d are outside 1 to %0d", first, last, BIST_COMPARE_CYCLES + 255));
+      allocate(60 + (last - first + 1) * 3150);
+      start_with_resets();
+      start = 60;
+      for (int offset = first; offset <= last; offset++) begin
+        set_mbist(start, start + 2799, 1'b1);
+        start = start + 2900;
+        set_mbist(start, start + offset - 1, 1'b1);
+        $display("STIMULUS BIST run from cycle %0d aborted at cycle %0d, %0d cycles after the rise", start,
+                 start + offset, offset);
+        start = start + offset + 200;
+      end
     endfunction
 
     function void build_bist_video();
@@ -673,6 +792,63 @@ package splitter_stimulus_pkg;
       causes.push_back(glitch + SMALL.period - 4);
       windows.push_back('{first: glitch, last: glitch + 3 * 288 + 100, allowed: 2'b10, required: 2'b10});
       void'(fill_frames(start, SMALL));
+    endfunction
+
+    // DE runs to the last cycle of every line. One active line of an enabled
+    // frame ends two cycles early, which the outputs must see as a change of
+    // raster at the cycle where DE falls.
+    function void build_raster_full_de();
+      register_set_t settings [8];
+      int narrow;
+      int fall;
+
+      allocate(40 + 11 * 288);
+      start_with_resets();
+      void'(fill_frames(40, DE_TO_LINE_END));
+      for (int k = 0; k < 8; k++)
+        settings[k] = setting(k % 4, k[0], k[2], k[1], (k % 2 == 0) ? MATRIX_BT601 : MATRIX_RANDOM);
+      void'(configure_all(frame_starts[0] + 20, settings));
+
+      narrow = frame_starts[4] + (DE_TO_LINE_END.first_active + 3) * DE_TO_LINE_END.period;
+      fall = narrow + DE_TO_LINE_END.de_offset + DE_TO_LINE_END.width - 2;
+      for (int c = fall; c < narrow + DE_TO_LINE_END.period; c++)
+        rx_de[c] = 1'b0;
+      causes.push_back(fall);
+      windows.push_back('{first: narrow, last: narrow + 3 * 288 + 100, allowed: 2'b10, required: 2'b10});
+      $display("STIMULUS line from cycle %0d narrower by 2, DE falls at cycle %0d", narrow, fall);
+    endfunction
+
+    // Two lines, each with a second DE run of the same total width and the
+    // same first offset as the other lines. The first has a gap of four
+    // cycles and its second run lasts to the last cycle of the line, the
+    // second has a gap of one cycle. The change is seen where DE rises again.
+    function void build_raster_split_de();
+      register_set_t settings [8];
+      int line;
+      int rise;
+
+      allocate(40 + 12 * 288);
+      start_with_resets();
+      void'(fill_frames(40, SMALL));
+      for (int k = 0; k < 8; k++)
+        settings[k] = setting((k + 2) % 4, k[1], k[0], k[2], (k % 2 == 0) ? MATRIX_RANDOM : MATRIX_BT709);
+      void'(configure_all(frame_starts[0] + 20, settings));
+
+      line = frame_starts[4] + (SMALL.first_active + 3) * SMALL.period;
+      rise = line + SMALL.de_offset + 12;
+      for (int c = line + SMALL.de_offset + 8; c < line + SMALL.period; c++)
+        rx_de[c] = (c >= rise);
+      causes.push_back(rise);
+      windows.push_back('{first: line, last: line + 3 * 288 + 100, allowed: 2'b10, required: 2'b10});
+      $display("STIMULUS line from cycle %0d with a second DE run from cycle %0d", line, rise);
+
+      line = frame_starts[8] + (SMALL.first_active + 5) * SMALL.period;
+      rise = line + SMALL.de_offset + 9;
+      for (int c = line + SMALL.de_offset + 8; c <= line + SMALL.de_offset + SMALL.width; c++)
+        rx_de[c] = (c >= rise);
+      causes.push_back(rise);
+      windows.push_back('{first: line, last: line + 3 * 288 + 100, allowed: 2'b10, required: 2'b10});
+      $display("STIMULUS line from cycle %0d with a second DE run from cycle %0d", line, rise);
     endfunction
 
     function void build_sts_stall();
