@@ -58,7 +58,7 @@ module mbist_controller (
   logic       second;      // second operation of a read-write pair
   logic       armed;       // the pin has been low since the last entry
   logic       aborted;
-  logic       cleared;     // the clear operation of this run has been sent
+  logic       cleared;     // the clear of this run has reached the collars before any abort
   logic       event_pending;
 
   logic running;
@@ -121,10 +121,16 @@ module mbist_controller (
             count <= '0;
             element <= '0;
             second <= 1'b0;
-            cleared <= 1'b1;
           end
 
           PHASE_MARCH: begin
+            // The clear is sampled at the partition pins at edge 21 after edge 0 of the rise and
+            // clears the collar results at edge 25. It lands only when edge 0 of the fall comes
+            // at least 20 cycles after that of the rise: this controller then sees the fall at
+            // edge 22 or later, and the compare clocks still run at edge 25. This branch runs
+            // at edge 21 only when no abort is seen there.
+            if (element == 3'd0 && count == 8'd1)
+              cleared <= 1'b1;
             second <= paired & ~second;
             if (second || !paired)
               count <= count + 8'd1;

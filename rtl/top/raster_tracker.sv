@@ -85,11 +85,13 @@ module raster_tracker (
   logic        de_first;
   logic        de_again;
   logic        de_end;
+  logic        de_end_at_start;  // the run of the line before lasted to its last cycle
 
   assign line_active = current_has_de & ~line_start;
   assign de_first = de & line_known & ~line_active;
   assign de_again = de & ~previous_de & line_active;
   assign de_end = ~de & previous_de & line_active;
+  assign de_end_at_start = ~de & previous_de & current_has_de & line_start;
 
   // FRAME COUNTERS
   logic        frame_seen;  // a frame start has been seen since reset
@@ -188,7 +190,7 @@ module raster_tracker (
         reference_offset <= offset;
         reference_offset_valid <= 1'b1;
       end
-      if (de_end && current_first_active) begin
+      if ((de_end || de_end_at_start) && current_first_active) begin
         reference_width <= width_count;
         reference_width_valid <= 1'b1;
       end
@@ -207,7 +209,8 @@ module raster_tracker (
 
   assign mismatch_old = (line_start & line_seen & reference_period_valid & (position != reference_period))
                       | (frame_start & reference_frame_valid & (line_count != reference_lines))
-                      | (frame_start & reference_frame_valid & (active_count != reference_active));
+                      | (frame_start & reference_frame_valid & (active_count != reference_active))
+                      | (de_end_at_start & reference_width_valid & (width_count != reference_width));
 
   assign mismatch_new = (~line_start & line_seen & reference_period_valid & (position == reference_period))
                       | (line_start & ~frame_start & reference_frame_valid & (line_count == reference_lines))
@@ -278,7 +281,13 @@ module raster_tracker (
   always_ff @(posedge clk) begin
     if (frame_start) begin
       measure_period <= (line_count == 13'd1) ? position : reference_period;
-      measure_width <= (active_count == 13'd0) ? 13'd0 : reference_width;
+      // A first active line that runs to this frame start is stored as the reference only at this edge.
+      if (active_count == 13'd0)
+        measure_width <= 13'd0;
+      else if (de_end_at_start && current_first_active)
+        measure_width <= width_count;
+      else
+        measure_width <= reference_width;
       measure_lines <= line_count;
       measure_active <= active_count;
     end
