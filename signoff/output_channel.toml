@@ -52,6 +52,12 @@ modes = ["shift", "capture"]
 input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 
+# scan_en changes between the last shift and the capture pulse
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_pct = [0.0, 65.0]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -31,13 +31,14 @@ set_false_path -hold -to [get_ports scan_out*]
 # CLOCK CROSSINGS
 # No functional data crosses between pix_clk and bus_clk. The top's scan
 # chains do, from pix_clk flops through their lockup latches into bus_clk
-# flops, on which they end, and are timed in shift, where both ports carry
-# the tester's clock. Here those paths get a bound of one pixel period and
-# no hold check. They exist only once the chains are stitched in the
+# flops, on which they end, and are timed in shift and capture, where both
+# ports carry the tester's clock. Here scan_en is low, so those paths carry
+# no data, and like the scan ports they get a bound of one tester period
+# and no hold check. They exist only once the chains are stitched in the
 # layout, so a netlist from before stitching gets neither exception.
 if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
-    # Scan paths only, bounded to one period of the launching clock
-    set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks bus_clk]
+    # Scan paths only, bounded to one tester period
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks bus_clk]
     # Scan paths only, hold checked in shift
     set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks bus_clk]
 }

@@ -318,6 +318,33 @@ if { $level == "output_channel" } {
   }
   verdict pin_alignment [expr { $checked > 0 && $offsets == 0 }] \
     "$offsets of $checked output pins not found over or under their partition pin"
+
+  # The west and east pins lie within the spine, between the two rows of
+  # partitions.
+  set south_top 0
+  set north_bottom 1e9
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if { [$macro getOrient] == "MX" } {
+      set south_top [expr { max($south_top, [um [$box yMax]]) }]
+    } else {
+      set north_bottom [expr { min($north_bottom, [um [$box yMin]]) }]
+    }
+  }
+  set beyond {}
+  set sided 0
+  foreach bterm $signal_pins {
+    if { [pin_side $bterm] ni {west east} } {
+      continue
+    }
+    incr sided
+    set box [$bterm getBBox]
+    if { [um [$box yMin]] <= $south_top || [um [$box yMax]] >= $north_bottom } {
+      lappend beyond [$bterm getName]
+    }
+  }
+  verdict pin_span [expr { $sided > 0 && [llength $beyond] == 0 }] \
+    "[llength $beyond] of $sided west and east pins outside the spine, y $south_top to $north_bottom [lrange $beyond 0 4]"
 }
 
 # ROUTING LAYERS

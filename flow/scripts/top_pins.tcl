@@ -47,12 +47,14 @@ foreach inst [$block getInsts] {
 }
 set spine_centre [expr { ($south_top + $north_bottom) / 2.0 }]
 
-# Slots alternate between M4 and M6, every fourth track of each, from the
-# spine's centre outward, until there is one per pin.
+# Slots lie on every fourth track of M4 and of M6, and the pins take the
+# ones nearest the spine's centre. M6's pitch is the wider, so twice as many
+# slots as pins are drawn before the nearest are chosen, else the outermost
+# pins land on M6 beyond M4 slots left unused.
 proc edge_slots { count centre } {
   set slots {}
   set k 0
-  while { [llength $slots] < $count } {
+  while { [llength $slots] < 2 * $count } {
     foreach {layer offset pitch} {M4 0.012 0.192 M6 0.016 0.256} {
       set track [expr { $pitch / 4.0 }]
       foreach sign {1 -1} {
@@ -67,8 +69,12 @@ proc edge_slots { count centre } {
   return [lsort -real -index 0 $nearest]
 }
 
-proc place_edge { names x centre } {
+proc place_edge { names x centre low high } {
   set slots [edge_slots [llength $names] $centre]
+  set span [list [lindex $slots 0 0] [lindex $slots end 0]]
+  if { [lindex $span 0] <= $low || [lindex $span 1] >= $high } {
+    utl::error FLW 979 "[llength $names] pins span y $span, beyond the spine from $low to $high"
+  }
   foreach name $names slot $slots {
     lassign $slot y layer
     set width [expr { $layer == "M4" ? 0.024 : 0.032 }]
@@ -125,10 +131,14 @@ set half [expr { [llength $west_bus] / 2 }]
 set west [concat [lrange $west_bus 0 [expr { $half - 1 }]] [lsort -dictionary $west_south_scan] \
   [lsort -dictionary $west_other] [lsort -dictionary $west_north_scan] [lrange $west_bus $half end]]
 
-place_edge $west $die_lx $spine_centre
-place_edge [lsort -dictionary $east] $die_ux $spine_centre
+set partition_scan [expr { [llength $west_north_scan] + [llength $west_south_scan] }]
+if { $partition_scan != 64 } {
+  utl::error FLW 978 "$partition_scan scan ports reach a partition pin directly, 64 expected"
+}
+place_edge $west $die_lx $spine_centre $south_top $north_bottom
+place_edge [lsort -dictionary $east] $die_ux $spine_centre $south_top $north_bottom
 utl::info FLW 981 [format "%d output pins over their partitions, %d west pins (%d partition scan pins) and %d east pins" \
-  $placed_outputs [llength $west] [expr { [llength $west_north_scan] + [llength $west_south_scan] }] [llength $east]]
+  $placed_outputs [llength $west] $partition_scan [llength $east]]
 
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] ni {FIRM LOCKED} } {
