@@ -124,12 +124,12 @@ Top level ports
    * - ``scan_en``
      - in
      - 1
-     - static
+     - static, tester in capture
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 36
-     - shift
+     - tester (shift, capture)
      - chains 0 to 3 are the top's own; chains 4p+4 to 4p+7 pass through
        partition p
 
@@ -759,3 +759,10 @@ period (295 ps) from an input pin to its first register and from its last
 register to an output pin, measured against the mean clock arrival. The top
 has the remaining 65% less the 3% uncertainty. These budgets hold in all
 eight placements.
+
+The scan pins carry data only at the tester's 100 MHz clock, in scan shift
+and capture, and have the same split of its 10 ns period, 35% inside the
+partition. So does ``scan_en`` in capture. At the top the scan ports have
+30% of the tester period outside. With ``scan_en`` low no scan input is
+captured and nothing observes a scan output, so in the functional and BIST
+modes the scan paths are bound only by one tester period.

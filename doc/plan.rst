@@ -106,7 +106,8 @@ Clocks and modes
      - 0
      - 0
      - one capture pulse of the tester's clock on both ports: every
-       functional path, with the SRAMs bypassed and the clock gates open
+       functional path, with the SRAMs bypassed and the clock gates open,
+       and ``scan_en`` from its pin
 
 Setup uncertainty is 3% of the period (25.25 ps on ``pix_clk``, 30 ps on
 ``bus_clk``, 300 ps in ``shift`` and ``capture``) and hold uncertainty is
@@ -121,17 +122,23 @@ declared asynchronous. The asynchronous inputs are the two resets and
 The BIST select is left free in ``func`` and ``mbist``. Each partition
 registers it at its pin, so its change is timed as one register to the next,
 and the section Memory BIST below explains how the collars make that change
-safe. ``capture`` holds it low, as the patterns do.
+safe. In ``capture`` the patterns hold ``mbist_en`` and the select
+registers low. The registers are scan cells, so no case value can state
+that, and paths from them are timed with either value.
 
-``capture`` is the only mode that times the paths which ``test_mode`` opens:
-the collars' bypass registers in place of the SRAM read data, and the test
-enables of the clock gates. Hold at the capture pulse decides whether
-stuck-at patterns pass on a tester, so it is signed off at FF like every
-other hold check.
+``capture`` times the pulse that captures a stuck-at pattern, with the
+collars' bypass registers in place of the SRAM read data and the clock gates
+held open by ``test_mode``. Hold at that pulse decides whether the patterns
+pass on a tester, so it is signed off at FF like every other hold check.
+The ASAP7 scan flop has setup and hold arcs on D and SI whatever ``scan_en``
+is, so ``shift`` times those paths as well, at the same clock. What only
+``capture`` times is ``scan_en`` itself, from its pin to every scan flop's
+SE pin, which must settle between the last shift and the capture pulse.
 
 The scan ports carry data only at the tester's clock, in ``shift`` and
 ``capture``, and their budgets are set there (30% of the tester period
-outside at the top, 65% at the partition, as for every partition pin). In
+outside at the top, and 65% outside and 35% inside at the partition, as for
+every partition pin). In
 ``func`` and ``mbist`` ``scan_en`` is held low, so no scan input is captured
 and nothing observes a scan output. Their pixel-clock budgets would have no
 requirement behind them, so both levels bound those paths by one tester
@@ -195,8 +202,9 @@ Partition
 ---------
 
 Every partition input and output is registered inside the partition next to
-its pin, except the clock, the scan pins and the static select pins
-``test_mode``, ``scan_en`` and ``mbist_en``. The units in data-flow order:
+its pin, except the clock, the scan pins and the static test pins
+``test_mode`` and ``scan_en``. The BIST select ``mbist_en`` has its pin
+register too. The units in data-flow order:
 
 1. Input registers next to the spine-side pins.
 2. ``csc_matrix`` is the programmable 3x3 RGB-to-YCbCr matrix with
