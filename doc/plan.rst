@@ -710,6 +710,41 @@ mean clock arrival of the port's own clock in ``func`` and ``mbist``.
      - 520 ps
      - pin to the nearer bus station, about 150 um
 
+Timing views
+~~~~~~~~~~~~
+
+The top is signed off against the partition's timing views, one for each
+corner, written from the routed partition in a session of its own. Their
+tables have no axis for the slew at the clock pin, although a slower edge
+there delays every register of the partition (9.4 ps at the outputs at SS
+for a 40 ps edge against a sharp one). Each view is therefore written at one
+slew, which the top must keep to at the partition's clock pin, and which
+stands in the view as that pin's ``max_transition``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top's slew at the pin (run 22, tree stage)
+     - Promised
+   * - SS
+     - 20.9 ps
+     - 24 ps
+   * - TT
+     - 15.5 ps
+     - 18 ps
+   * - FF
+     - 12.8 ps
+     - 15 ps
+
+The slow and typical views take their clock-to-output arcs at the promised
+slew and their setup values at a sharp edge. The fast view takes its arcs
+at a sharp edge and its hold values at the promised slew. Each arc thereby
+errs on the safe side for the check that the view serves, by at most the
+effect of the promised slew (about 6 ps at SS). The budget reference's
+latencies, which the top's tree and repair read, are taken at the promised
+slew.
+
 Clock trees and power
 ---------------------
 

@@ -17,6 +17,31 @@ read_sdc $::env(ABSTRACT_SDC)
 # write_timing_model counts source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
 
+# CLOCK PIN SLEW
+# The views' tables have no axis for the slew at the clock pin, so each view
+# is written at one slew there, and the top must keep to it (max_transition
+# on the view's clock pin). A slower edge delays every register of the
+# partition, which makes outputs later and inputs easier to set up. The
+# slow and typical views therefore take their output arcs at the promised
+# slew and their setup values at a sharp edge, and the fast view the
+# reverse, so that every arc errs on the safe side for the check that the
+# view serves. Run 21's views were written at a sharp edge throughout, and
+# the top read up to 4.4 ps more setup slack through them than flat timing
+# at mbist_result_addr. The promised slews follow the top's tree (plan,
+# section Timing views). The budget reference's latencies are taken at the
+# promised slew, close to what the top delivers, so that the top's repair
+# and check-partition-budgets read one figure.
+set clock_slew_promise [dict get {slow 24 typical 18 fast 15} $corner]
+if { $corner == "fast" } {
+  set output_clock_slew 0
+  set input_clock_slew $clock_slew_promise
+} else {
+  set output_clock_slew $clock_slew_promise
+  set input_clock_slew 0
+}
+set clock_port [get_ports pix_clk]
+set_input_transition $clock_slew_promise $clock_port
+
 # PORT BUDGET REFERENCE
 # The port budgets count from the register nearest the mean clock arrival,
 # the late arrival for setup and the early one for hold. Its latencies from
@@ -62,6 +87,9 @@ utl::info FLW 944 [format "budget reference %s: %.1f ps early, %.1f ps late" \
 # slew. The fast view keeps sharp edges, the earliest data for hold.
 set pin_slew 60
 set clock_names [lmap port [get_property [get_clocks pix_clk] sources] { get_name $port }]
+if { $clock_names != "pix_clk" } {
+  utl::error FLW 940 "pix_clk is defined on '$clock_names', the views expect the port pix_clk alone"
+}
 set data_inputs {}
 foreach port [all_inputs] {
   if { [get_name $port] ni $clock_names } {
@@ -73,6 +101,7 @@ if { $corner != "fast" } {
 }
 
 # VIEWS
+set_input_transition $output_clock_slew $clock_port
 set views $::env(ABSTRACT_DIR)
 set view_file $views/$::env(DESIGN_NAME)_$corner.lib
 set model_file $views/$::env(DESIGN_NAME)_$corner.model.lib
@@ -157,6 +186,9 @@ set derated {}
 foreach pass {derated plain} {
   if { $pass == "plain" } {
     unset_timing_derate
+    set_input_transition $output_clock_slew $clock_port
+  } else {
+    set_input_transition $input_clock_slew $clock_port
   }
   dict for {pin types} $timing_pins {
     foreach {type check} {setup_rising setup hold_rising hold} {
@@ -207,8 +239,8 @@ set worst_output 0.0
 foreach line $model_lines {
   if { [regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin] } {
     set type ""
-  } elseif { [regexp {^(\s*)direction\s*:\s*input;} $line -> indent] && $pin ni $clock_names } {
-    append line "\n${indent}max_transition : $pin_slew;"
+  } elseif { [regexp {^(\s*)direction\s*:\s*input;} $line -> indent] } {
+    append line "\n${indent}max_transition : [expr { $pin in $clock_names ? $clock_slew_promise : $pin_slew }];"
   } elseif { [regexp {timing_type\s*:\s*(\w+)} $line -> type] } {
   } elseif { [regexp {^\s*(rise|fall)_constraint} $line -> table] } {
   } elseif { [regexp {^\s*cell_(rise|fall)} $line -> table] } {
@@ -231,5 +263,5 @@ foreach line $model_lines {
 }
 close $stream
 file delete $model_file
-puts [format "View %s: %d pins, input margins moved by up to %.1f ps, outputs by up to %.1f ps" \
-        $view_file [dict size $timing_pins] $worst_input $worst_output]
+puts [format "View %s: %d pins, input margins moved by up to %.1f ps, outputs by up to %.1f ps, clock slew %s ps at the outputs and %s ps at the inputs" \
+        $view_file [dict size $timing_pins] $worst_input $worst_output $output_clock_slew $input_clock_slew]
