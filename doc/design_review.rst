@@ -4,10 +4,15 @@ Design review
 The plan was reviewed before any design work by working concrete cases
 through it, step by step, and recomputing its budgets. Each row below is a
 fault shown by such a case. Rows R1 to R13 were found in that review and
-rows S1 to S5 in a second reading of the corrected plan. Rows H1 to H8
+rows S1 to S5 in a second reading of the corrected plan. Rows H1 to H11
 come from closing the seams between the two levels after both were signed
 off alone: flat timing, the partition's budgets in its eight placements,
-the partition's views against its layout, and the tests. The plan
+the partition's views against its layout, and the tests. Rows H12 to
+H16 come from reading release 1.0 against the specification, and rows P1
+to P9 from a reading of the plan's new pins and modes (scan pins on the
+west edge, scan ports at the tester's clock, the mode ``capture``) against
+the specification and against the constraints and scripts that carry them.
+The plan
 (*Plan of the down-converting core*) and the interface specification
 (*Interface of the down-converting core*) carry every fix.
 
@@ -291,25 +296,36 @@ yet.
      - ``make function-channel``, ``make function-top``: 26 of 30 by the
        top bench alone, 20 of 20 top control mutants
    * - H8
-     - A BIST run aborted 18 to 20 cycles after ``mbist_en`` rises, with no
-       reset since the previous run, reports the previous run's failure
-       addresses instead of 8'hFF: the clear has been sent, but the
-       collars' compare clock stops before it arrives.
+     - A BIST run aborted shortly after ``mbist_en`` rises, with no reset
+       since a run that latched failures, reported that run's failure
+       addresses instead of 8'hFF: the controller counted the clear as done
+       when it sent it, while the abort stopped the collars before the clear
+       arrived. With the select registered at the pin the window is 18 and
+       19 cycles after the rise (20 before it was).
      - low
-     - Open. The specification's "unless a failure was already latched"
-       does not settle the case, and the model expects 8'hFF.
-     - none yet (found by a probe run of the bench on the RTL before the
-       select was registered, not run again since)
+     - The interface specification (BIST, abort) now states that the result
+       words never carry an address latched by an earlier run. The
+       controller counts the clear as done only at edge 21 after the rise,
+       when it reaches the collars before any later abort.
+     - bench run ``bist_abort_early`` (aborts 18 to 21 cycles after the
+       rise, after a failing run), which failed on 64 words before the fix
    * - H9
-     - Through the slow view, the top reads up to 4.4 ps more setup slack on
+     - Through the slow view, the top read up to 4.4 ps more setup slack on
        the partitions' long ``mbist_result_addr`` outputs than flat timing
-       does (2 ps allowed). Moving the port buffers beside the pins (run 21)
-       did not change it (4.0 ps on run 20), which points at the view's
-       output model, taken with a lumped load, rather than the partition's
-       own wire. That cause is not confirmed.
+       (2 ps allowed, run 21). Traced on ``mbist_result_addr[2]``: the
+       view's arc equals the partition's own timing within 0.04 ps at a
+       sharp clock edge, the sign-off and flow parasitics give the same
+       arrival, and a 20 ps edge at the clock pin adds 5.2 ps. The views
+       were written at a sharp clock edge, their tables have no clock-slew
+       axis, and the top delivers about 21 ps at SS.
      - medium
-     - Open, listed in signoff/pending. Flat timing of those paths passes.
-     - ``check-flat-timing`` (views against flat)
+     - Each view is written at the clock slew that the top promises at the
+       partition's clock pin (24, 18 and 15 ps at SS, TT and FF), stated as
+       that pin's ``max_transition``. The slow and typical views take their
+       arcs at that slew and their setup values at a sharp edge, the fast
+       view the reverse (plan, Timing views).
+     - ``check-flat-timing`` (views against flat) and the top's sign-off
+       (``electrical``, the promised slew)
    * - H10
      - Four clock buffers of the top drove nothing after the tree stage's
        stray-register move, so their nets had no parasitics and the
@@ -319,14 +335,145 @@ yet.
        loads, and the driver before it when that is left without loads too.
      - run 21's tree log (FLW-0988) and ``make handoff-readback``
    * - H11
-     - A raster whose DE runs to the last cycle of the line stores no
-       reference width: the active-width measurement reads 0 and a single
-       narrower line is not seen as a raster change. A split DE run inside
-       one line is not named unsteady by the specification, while the RTL
-       treats it so. Top control mutant 110 (``de_again`` stuck at 0)
-       survives because the width checks cover it on every other raster.
+     - A raster whose DE runs to the last cycle of the line stored no
+       reference width: the active-width measurement read 0 and a single
+       narrower line was not seen as a raster change. A split DE run inside
+       one line was not named unsteady by the specification, while the RTL
+       treated it so.
      - medium
-     - Open. Found by a probe run of the bench on run 21's RTL; the probe's
-       stimulus is not in the bench, because the ``raster`` run would then
-       fail on this bug.
-     - none yet
+     - The interface specification (Output validity) settles both: a run to
+       the end of its line ends at the next line start and is compared
+       there, and a second DE run in a line is a change of raster. The raster
+       tracker stores and checks the width at that line start, and the model
+       takes a second run for a change. Top control mutant 110
+       (``de_again`` stuck at 0) still survives, because a second run always
+       trips a width check in the same cycle or earlier.
+     - bench runs ``raster_full_de`` (failed before the fix, 3,336 errors)
+       and ``raster_split_de`` (second part of the ``raster`` run)
+   * - H12
+     - The top's partition scan ports stood on M7 at the north and south
+       edges over their partitions, against the specification's west edge
+       for scan and test pins, and the floorplan check was written to accept
+       it.
+     - medium
+     - Every scan pin stands on the west edge, the partitions' chains run
+       along the spine to it, and the floorplan check holds every input,
+       scan, test, clock and reset pin to the west, status and bus output
+       to the east, each ``tx`` group to its partition's edge, and the west
+       and east pins within the spine.
+     - floorplan check; cases ``top_floorplan_scan_over_partitions`` (the
+       release 1.0 placement) and ``top_floorplan_pin_beyond_spine``
+   * - H13
+     - Both levels gave the scan ports a budget at the pixel clock in every
+       mode, with no requirement behind it, since the ports carry data only
+       at the tester's clock. It was the reason for the moved pins and for
+       the one open budget miss of release 1.0 (``u_channel7/scan_out[3]``,
+       -15.3 ps at SS).
+     - medium
+     - Scan ports have their budgets in ``shift`` and ``capture`` only. In
+       ``func`` and ``mbist`` both levels bound them by one tester period
+       with no hold check, and the lockup paths between the top's clocks
+       likewise. ``check-partition-budgets`` judges the scan pins in
+       ``shift``.
+     - the sign-off runs of both levels (sdc, exceptions, constrained) and
+       ``check-partition-budgets``
+   * - H14
+     - Capture (``test_mode`` high, ``scan_en`` low) was timed in no mode,
+       so hold at the capture pulse was not signed off, and ``scan_en``
+       itself was timed in no mode at either level.
+     - medium
+     - A mode ``capture`` at both levels, with both clock ports at 10 ns,
+       the BIST request low and ``scan_en`` timed from its pin. The scan
+       flop's D and SI arcs hold whatever ``scan_en`` is, so ``shift`` times
+       the captured paths too, and ``scan_en`` is what only ``capture``
+       times.
+     - the sign-off runs of both levels and ``check-flat-timing`` in
+       ``capture``
+   * - H15
+     - The flow's budget figures read 7 to 21 ps more pessimistic than
+       ``check-partition-budgets`` on the same paths (run 21). The flow puts
+       each budget on the view's output arc as a delay, and the timer
+       derates that delay by the SDC's 5%, although the budget's latency was
+       measured with derates and its share is no delay.
+     - medium
+     - The partitions' cell derate is 1 while the budgets stand in, and the
+       SDC's derates return with the views. The budget latencies are taken
+       at the clock slew that the top delivers (H9).
+     - ``make top-budget-report`` beside ``check-partition-budgets``
+   * - H16
+     - The stimulus of the probe that found H11 was left out of the bench,
+       because the ``raster`` run would then have failed.
+     - low
+     - The stimulus is the bench run ``raster_full_de``, which failed on the
+       RTL until the fix.
+     - bench
+   * - P1
+     - The interface specification still gave the partition's scan pins 35%
+       of the pixel period, which the constraints no longer apply, and
+       called their clock shift only.
+     - medium
+     - The specification (Timing of the partition ports, and the top's port
+       table) gives the scan pins and ``scan_en`` their split of the
+       tester's period and the bound in the functional and BIST modes.
+     - reading of the specification against ``signoff/*.toml``
+   * - P2
+     - The plan said that ``capture`` alone times the paths that
+       ``test_mode`` opens, but ``shift`` holds ``test_mode`` high too and
+       the scan flop's D and SI arcs hold whatever ``scan_en`` is: on the
+       placed partition both modes gave the same worst setup, hold and
+       endpoint count.
+     - low
+     - The plan says what only ``capture`` times, ``scan_en`` from its pin,
+       which P4 adds.
+     - the sign-off reports of both modes
+   * - P3
+     - A case value on the partitions' ``mbist_en`` pins in the top's
+       ``capture`` was false, because the broadcast register that drives
+       them is a scan cell, and it hid that path. At the partition the same
+       case stopped at the pin register.
+     - low
+     - The top holds only the BIST request pin. Both SDCs say that the
+       select registers are timed with either value.
+     - the sign-off runs in ``capture``
+   * - P4
+     - ``scan_en`` was a case constant in every mode, so its tree to the
+       scan flops' SE pins was timed by the flows alone.
+     - low
+     - ``capture`` leaves ``scan_en`` free with the scan ports' budget
+       (30% of the tester period outside at the top, 65% at the partition).
+     - the sign-off runs in ``capture``
+   * - P5
+     - The pin script took the first slots that it drew rather than the
+       nearest ones, so with 402 west pins four M6 pins fell beside the
+       partitions, outside the spine, and no rule caught it.
+     - low
+     - The script draws twice as many slots and takes the nearest, and stops
+       if they leave the spine. The floorplan check's rule ``pin_span``
+       holds the west and east pins within the spine.
+     - floorplan check; case ``top_floorplan_pin_beyond_spine``
+   * - P6
+     - The top's floorplan cases ran in no target of the release.
+     - low
+     - ``make own-check-cases`` runs them.
+     - ``make own-check-cases``
+   * - P7
+     - The lockup paths between the top's clocks were bounded by the pixel
+       period in ``func`` and ``mbist``, although they carry data only at
+       the tester's clock.
+     - low
+     - Bounded by one tester period, as the scan ports.
+     - the top's sign-off run
+   * - P8
+     - The pin script did not check that it had found every partition scan
+       port, so a buffer between a port and its partition pin would have
+       moved that port into the middle group unnoticed.
+     - low
+     - The script stops unless 64 partition scan ports are found.
+     - the top's floorplan log (FLW-0981)
+   * - P9
+     - The pending row for the scan budget miss and the plan's list of
+       unregistered partition pins were out of date.
+     - low
+     - The plan names the BIST select's pin register. The pending row goes
+       once the build shows no miss.
+     - ``check-partition-budgets``
