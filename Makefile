@@ -14,6 +14,7 @@ export TMPDIR := /tmp
 include flow/Makefile.flow
 include checks/Makefile.checks
 include doc/tools/Makefile.doc
+include tests/formal/Makefile.formal
 
 RTL_COMMON  := $(shell cat rtl/files_common.f)
 RTL_CHANNEL := $(shell cat rtl/files_channel.f)

@@ -346,10 +346,16 @@ yet.
        there, and a second DE run in a line is a change of raster. The raster
        tracker stores and checks the width at that line start, and the model
        takes a second run for a change. Top control mutant 110
-       (``de_again`` stuck at 0) still survives, because a second run always
-       trips a width check in the same cycle or earlier.
+       (``de_again`` stuck at 0) still survives. It is equivalent on every
+       raster that keeps the rules, by a k-induction proof of the tracker
+       against the mutant with two assumptions (no input while no sample
+       is valid, as the capture stage drives it, and no DE run across a line
+       start, which the rule of 3 low cycles between active lines gives).
+       Across a line start the two differ in when an output is enabled,
+       which the specification leaves open for such rasters.
      - bench runs ``raster_full_de`` (failed before the fix, 3,336 errors)
-       and ``raster_split_de`` (second part of the ``raster`` run)
+       and ``raster_split_de`` (second part of the ``raster`` run); ``make
+       formal-de-again`` and its case ``formal_de_again_de_end``
    * - H12
      - The top's partition scan ports stood on M7 at the north and south
        edges over their partitions, against the specification's west edge

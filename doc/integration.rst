@@ -77,8 +77,8 @@ the repository.
      - extracted parasitics for SS, TT and FF
    * - SDC
      - partition, core
-     - one set of constraints per mode (``func``, ``mbist``, ``shift``),
-       with the partition port budgets
+     - one set of constraints per mode (``func``, ``mbist``, ``shift``,
+       ``capture``), with the partition port budgets
 
 No LEF or Liberty of the whole core is written. The chip places the core
 from its GDS and the pin table below, and times it from the core's netlist
@@ -154,13 +154,18 @@ Clocks, resets and test pins
        alone or together.
    * - ``mbist_en``
      - quasi-static. It is synchronized inside and may change at any time.
-   * - ``test_mode``, ``scan_en``
-     - static, 0 in ``func`` and ``mbist``, 1 in ``shift``
+   * - ``test_mode``
+     - static, 0 in ``func`` and ``mbist``, 1 in ``shift`` and ``capture``
+   * - ``scan_en``
+     - 0 in ``func``, ``mbist`` and ``capture``, 1 in ``shift``. It changes
+       between the last shift and the capture pulse, with 30% of the tester
+       period (3 ns) outside the core.
    * - ``scan_in``, ``scan_out``
-     - scan data, in ``shift`` only
+     - scan data at the tester's clock, in ``shift`` and ``capture``, with
+       30% of its period (3 ns) outside the core
 
-In ``shift`` both clock ports carry the tester's 100 MHz clock, from one
-source, and they are timed together. The constraints assume a setup
+In ``shift`` and ``capture`` both clock ports carry the tester's 100 MHz
+clock, from one source, and they are timed together. The constraints assume a setup
 uncertainty of 3% of the period and 8 ps for hold. The jitter of each clock
 source, and in ``shift`` the skew between the two clock pins, must fit within
 them.
@@ -351,8 +356,8 @@ Scan and BIST
 
 The core has 36 scan chains, shifted at 100 MHz with ``test_mode`` and
 ``scan_en`` high: four of the top's own on ``scan_in[3:0]`` and
-``scan_out[3:0]`` at the west edge, and four per partition on the M7 pins
-above or below it. ``mbist_en`` rising starts a March C- test of all 32
+``scan_out[3:0]``, and four per partition on ``scan_in`` and ``scan_out``
+bits 4p+4 to 4p+7, all at the west edge. ``mbist_en`` rising starts a March C- test of all 32
 SRAMs together, whose report of 32 status words arrives within 2,640
 cycles. The chain table, the polarity of the flops, the static pins, the
 run time, the macro numbering and the result word are given in *Scan chains

@@ -222,7 +222,8 @@ Every raster must have a line period of at least 16 cycles, one DE run per
 line, and DE low for at least 3 cycles between active lines. In 4:2:0 the
 active width and the line period must be even, and DE must start at an even
 offset in the line. Other rasters keep the timing but leave the pixel content
-of the outputs unspecified.
+of the outputs unspecified, and whether an output is enabled on such a
+raster is unspecified too.
 
 Dither
 ~~~~~~
