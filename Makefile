@@ -77,11 +77,14 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --top-module splitter_core tb/lint.vlt \
 	    $(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP) tb/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
 
-sim:
+sim: sim-build
+	tests/run_bench.sh $(BUILD)/sim/obj/Vsplitter_core_tb
+
+.PHONY: sim-build
+sim-build:
 	mkdir -p $(BUILD)/sim
 	verilator --binary --timing -j $(JOBS) -Wno-fatal --timescale 1ns/1ps --top-module splitter_core_tb \
 	    -Mdir $(BUILD)/sim/obj tb/models/ICGx1_ASAP7_75t_R.sv $(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP) $(TB_FILES)
-	tests/run_bench.sh $(BUILD)/sim/obj/Vsplitter_core_tb
 
 # CI SUITE
 test:
@@ -194,3 +197,17 @@ doc-tables:
 	mkdir -p doc/generated
 	tclsh doc/tools/chain_table.tcl $(SCAN_WORK)/channel/chains.tsv $(SCAN_WORK)/top/chains.tsv \
 	    "$(DOC_CHANNEL_RUN)" "$(DOC_TOP_RUN)" doc/generated/chain_table.rst
+
+# BIST RESULT STABILITY
+# The top bench with one result bit flipped in the first report cycle must
+# stop on the BIST controller's stability assertion.
+.PHONY: bist-results-case
+bist-results-case:
+	$(MAKE) --no-print-directory sim-build
+	@log=$(BUILD)/sim/bist_results_case.log; \
+	if $(BUILD)/sim/obj/Vsplitter_core_tb +test=bist_fault +seed=1 +sram_fault=13 +sram_fault_addr=90 +sram_fault_bit=77 \
+	    +period_ns=0.8417 +case_result_change > $$log 2>&1; then \
+	  echo "CASE NOT CAUGHT: bist_results_case (log $$log)"; exit 1; \
+	fi; \
+	grep -q "Assertion failed in .*u_mbist" $$log || { echo "CASE FAILED OTHERWISE: no assertion of u_mbist in $$log"; exit 1; }; \
+	echo "case caught: bist_results_case"

@@ -8,9 +8,9 @@ of run 21.
 Scan chains
 -----------
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Bits 0 to 3 are the
-top's chains, pinned on the west edge. Bit 4p+4+c is chain c of
-``u_channelp``, pinned on M7 over that partition.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and every scan pin
+stands on the west edge. Bits 0 to 3 are the top's chains. Bit 4p+4+c is
+chain c of ``u_channelp``, whose wires run along the spine to its pins.
 
 .. include:: generated/chain_table.rst
 
@@ -26,7 +26,12 @@ top's chains, pinned on the west edge. Bit 4p+4+c is chain c of
 In shift one 100 MHz tester clock drives both clock pins, data moves on
 the rising edge, and 30% of the period is left outside the core.
 ``test_mode`` and ``scan_en`` are held at 1 and ``mbist_en`` at 0, and the
-resets may take any value. Capture is not timed at speed.
+resets may take any value. Capture is one pulse of the same clock with
+``test_mode`` at 1, ``scan_en`` at 0 and ``mbist_en`` at 0, timed as the
+mode ``capture``. ``scan_en`` may change 3 ns after a rising edge and must
+settle before the next one, as the scan inputs. The patterns must hold the
+BIST select registers at 0, which the constraints assume but no case
+analysis can state. At speed, capture is not timed.
 
 Memory BIST
 -----------
@@ -57,7 +62,8 @@ The report is 32 words in macro order, possibly after other status words.
 
 The run passes when all 32 fail bits are clear. An event word 16'h1004
 ahead of the results marks an abort, and each macro without a latched
-failure then reads failed at 8'hFF. For example, 16'h4000 means that macro
+failure of that run then reads failed at 8'hFF, whatever an earlier run
+latched. For example, 16'h4000 means that macro
 0 passed, and 16'h5B5A that macro 13 (output 3, bank 1) failed first at
 8'h5A, which the testbench run ``bist_fault`` expects on the RTL and on the
 gate-level netlists of run 21.

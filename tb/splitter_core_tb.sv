@@ -582,4 +582,17 @@ module splitter_core_tb;
     $finish;
   end
 
+  // BAD-INPUT CASE
+  // +case_result_change flips one BIST result bit for a cycle in the first
+  // report cycle, which the controller's stability assertion must catch.
+  initial begin
+    if ($test$plusargs("case_result_change")) begin
+      wait (dut.u_mbist.report_valid);
+      @(negedge pix_clk);
+      force dut.bist_result_address[0] = ~dut.bist_result_address[0];
+      @(negedge pix_clk);
+      release dut.bist_result_address[0];
+    end
+  end
+
 endmodule

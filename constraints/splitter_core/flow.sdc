@@ -83,6 +83,17 @@ set_max_delay 7000 -from [get_ports scan_in*]
 # Setup of the scan outputs to the tester's bound
 set_max_delay 7000 -to [get_ports scan_out*]
 
+# BIST RESULTS
+# The collars' results stay still from the last settle cycles of a BIST run
+# to the end of its report, and the controller uses the registers that
+# sample them only then (assertion in the BIST controller). The paths from
+# the partitions' result pins to those registers therefore get two periods
+# for setup. Hold keeps its single-cycle check.
+# Two periods of setup from the partitions' BIST results
+set_multicycle_path 2 -setup -through [get_pins u_channel*/mbist_result_*]
+# Hold at the same edge as the single-cycle check
+set_multicycle_path 1 -hold -through [get_pins u_channel*/mbist_result_*]
+
 # ASYNCHRONOUS INPUTS
 # pix_rst_n, bus_rst_n and mbist_en each feed only the first stage of a
 # synchronizer. A bound of one period from the pin keeps that wire short, so

@@ -28,6 +28,17 @@ set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
 # No hold check, since nothing observes a scan output with scan_en low
 set_false_path -hold -to [get_ports scan_out*]
 
+# BIST RESULTS
+# The collars' results stay still from the last settle cycles of a BIST run
+# to the end of its report, and the controller uses the registers that
+# sample them only then (assertion in the BIST controller). The paths from
+# the partitions' result pins to those registers therefore get two periods
+# for setup. Hold keeps its single-cycle check.
+# Two periods of setup from the partitions' BIST results
+set_multicycle_path 2 -setup -through [get_pins u_channel*/mbist_result_*]
+# Hold at the same edge as the single-cycle check
+set_multicycle_path 1 -hold -through [get_pins u_channel*/mbist_result_*]
+
 # CLOCK CROSSINGS
 # No functional data crosses between pix_clk and bus_clk. The top's scan
 # chains do, from pix_clk flops through their lockup latches into bus_clk

@@ -24,6 +24,13 @@ annotate_partition_budgets
 set delay [expr { $corner == "fast" ? "min" : "max" }]
 set check [expr { $corner == "fast" ? "hold" : "setup" }]
 set rows {}
+set budget [read_partition_budget $::env(CHANNEL_VIEW_DIR)/output_channel_$corner.budget]
+set period [get_property [get_clocks pix_clk] period]
+if { $delay == "max" } {
+  set arc [expr { [dict get $budget late_latency] + $period - [dict get $budget outside_max] }]
+} else {
+  set arc [expr { [dict get $budget early_latency] - [dict get $budget outside_min] }]
+}
 foreach partition [get_cells -filter "ref_name == output_channel"] {
   set name [get_full_name $partition]
   foreach pin [get_pins $name/* -filter "direction == output"] {
@@ -31,18 +38,11 @@ foreach partition [get_cells -filter "ref_name == output_channel"] {
     if { [llength $paths] == 0 } {
       continue
     }
-    # The path starts at the partition's clock pin, at the clock's arrival
-    # there, and its first arc is the budget arc to the pin.
+    # The path starts at the pin, and its arrival there is the clock's
+    # arrival at the partition's clock pin plus the budget arc.
     set path [lindex $paths 0]
-    set points [get_property $path points]
-    set clock_arrival [get_property [lindex $points 0] arrival]
-    set arc ""
-    foreach point $points {
-      if { [get_property $point pin] == $pin } {
-        set arc [expr { [get_property $point arrival] - $clock_arrival }]
-        break
-      }
-    }
+    set at_pin [get_property [lindex [get_property $path points] 0] arrival]
+    set clock_arrival [expr { $at_pin - $arc }]
     lappend rows [list [get_property $path slack] [get_full_name $pin] $clock_arrival $arc \
                     [get_full_name [get_property $path endpoint]]]
   }

@@ -234,6 +234,25 @@ module mbist_controller (
     end
   end
 
+`ifndef SYNTHESIS
+  // ASSERTIONS
+  // The result pins are timed with two periods of setup, so they must hold
+  // still in the two cycles before each report cycle.
+  logic [31:0]  previous_fail;
+  logic [255:0] previous_address;
+  logic         stable_window;
+
+  assign stable_window = (phase == PHASE_REPORT) | ((phase == PHASE_SETTLE) & (count >= SETTLE_CYCLES - 8'd2));
+
+  always @(posedge clk) begin
+    previous_fail <= result_fail;
+    previous_address <= result_address;
+    if (!rst && stable_window) begin
+      assert (result_fail == previous_fail && result_address == previous_address);
+    end
+  end
+`endif
+
   assign report_valid = phase == PHASE_REPORT;
   assign report_event = event_pending;
   assign report_word = event_pending ? {4'b0001, 9'd0, 3'b100} : {2'b01, macro, word_fail, word_address};
