@@ -205,8 +205,8 @@ doc-tables:
 bist-results-case:
 	mkdir -p $(BUILD)/sim
 	verilator --binary --timing -j $(JOBS) -Wno-fatal --timescale 1ns/1ps --top-module splitter_core_tb \
-	    -DBIST_RESULTS_CASE -Mdir $(BUILD)/sim/obj_results_case tb/models/ICGx1_ASAP7_75t_R.sv \
-	    $(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP) $(TB_FILES)
+	    -Mdir $(BUILD)/sim/obj_results_case tb/models/ICGx1_ASAP7_75t_R.sv \
+	    $(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP) $(TB_FILES) tests/cases/bist_results_case.sv
 	@log=$(BUILD)/sim/bist_results_case.log; \
 	if $(BUILD)/sim/obj_results_case/Vsplitter_core_tb +test=bist_fault +seed=1 +sram_fault=13 +sram_fault_addr=90 \
 	    +sram_fault_bit=77 +period_ns=0.8417 > $$log 2>&1; then \

@@ -582,18 +582,4 @@ module splitter_core_tb;
     $finish;
   end
 
-`ifdef BIST_RESULTS_CASE
-  // BAD-INPUT CASE
-  // One BIST result bit flips for a cycle in the first report cycle, which
-  // the controller's stability assertion must catch. It reaches into the
-  // RTL's hierarchy, so only its own build compiles it.
-  initial begin
-    wait (dut.u_mbist.report_valid);
-    @(negedge pix_clk);
-    force dut.bist_result_address[0] = ~dut.bist_result_address[0];
-    @(negedge pix_clk);
-    release dut.bist_result_address[0];
-  end
-`endif
-
 endmodule
