@@ -82,7 +82,15 @@ if (( views )); then
       continue
     fi
     judged=$([ "$corner" = SS ] && echo setup || echo hold)
-    awk -F '\t' -v mode="$mode" -v corner="$corner" -v judged="$judged" '
+    # Where the mode's SDC bounds the scan ports by a maximum delay that
+    # ignores clock latency, the partition's scan pins are not judged for
+    # setup: the view's check arc counts the partition's clock latency and
+    # flat timing does not, so the two differ by design, far from any limit.
+    bound_scan=0
+    if grep -q '^set_max_delay .*-ignore_clock_latency -from \[get_ports scan_in\*\]' "$root/constraints/splitter_core/$mode.sdc"; then
+      bound_scan=1
+    fi
+    awk -F '\t' -v mode="$mode" -v corner="$corner" -v judged="$judged" -v bound_scan="$bound_scan" '
       NR == FNR { setup[$1] = $2; hold[$1] = $3; next }
       # The clock pin is left out: flat, the slack through it is that of every
       # path inside the partition.
@@ -94,8 +102,13 @@ if (( views )); then
           name = check ? "hold" : "setup"
           flat = check ? hold[$1] : setup[$1]
           view = check ? $3 : $2
+          # The views are written with scan_en and test_mode held at 0, so
+          # they carry no arc for those pins, which only the flat run times
+          # where a mode leaves them free (scan_en in capture).
+          if (flat != "" && view == "" && $1 ~ /\/(scan_en|test_mode)$/) { held[name]++; held_example = $1; continue }
           if ((flat == "") != (view == "")) { unmatched[name]++; example[name] = $1; continue }
           if (flat == "") continue
+          if (!check && bound_scan && $1 ~ /\/scan_(in|out)\[/) { bound++; bound_example = $1; continue }
           difference = view - flat
           if (!(name in worst) || difference > worst[name]) { worst[name] = difference; at[name] = $1 }
           if (name == judged && difference > 2.0) over++
@@ -104,6 +117,11 @@ if (( views )); then
       END {
         if (pins == 0) { print "FAIL views " mode " " corner ": no partition pin read"; exit 1 }
         if (missing > 0) { print "FAIL views " mode " " corner ": " missing " pins missing from the flat run"; exit 1 }
+        for (check = 0; check < 2; check++) {
+          name = check ? "hold" : "setup"
+          if (held[name] > 0) printf "NOTE views %s %s %s: %d pins held in the views and timed flat only (%s)\n", mode, corner, name, held[name], held_example
+        }
+        if (bound > 0) printf "NOTE views %s %s setup: %d scan pins under the SDC'"'"'s tester-period bound not judged (%s)\n", mode, corner, bound, bound_example
         status = 0
         for (check = 0; check < 2; check++) {
           name = check ? "hold" : "setup"
