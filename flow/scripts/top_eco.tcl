@@ -403,6 +403,47 @@ if { [llength $removable] > 0 } {
   eco_slack "global route, hold buffers removed"
 }
 
+# HOLD MEND
+# The hold repair times the nets of its new buffers by wire load. On run
+# 22's second round that read +10.0 ps on the bus input fb_in_data[274],
+# whose register an ECO clock buffer clocks 47 ps after the mean, where the
+# global route read -4.4 ps and the extraction -4.8 ps, and a third round
+# did no better (-6.6 ps on the global route). Each register input that
+# still misses ECO_HOLD_MEND ps (default 5) on the global-route estimate
+# therefore gets one more buffer at the pin, where setup has 30 ps to spare
+# beyond the margin, and the estimate is taken again, at most four times.
+set mend_target [expr { [env_var_exists_and_non_empty ECO_HOLD_MEND] ? $::env(ECO_HOLD_MEND) : 5 }]
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $mend_target] {
+    set end [get_property $path endpoint]
+    if { [get_property $end is_port] } {
+      continue
+    }
+    if { [get_property $end slack_max] < $setup_margin + 30 } {
+      puts [format "ECO hold mend %d: %s keeps %.1f ps of hold, setup %.1f ps leaves no room" \
+        $pass [get_full_name $end] [get_property $path slack] [get_property $end slack_max]]
+      continue
+    }
+    lappend ends $end
+  }
+  if { [llength $ends] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  foreach end $ends {
+    lassign [pin_centre $end] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $end] -load_pins [list $end] \
+      -location [list [ord::dbu_to_microns [expr { round($x) }]] [ord::dbu_to_microns [expr { round($y) }]]] \
+      -buffer_name hold_mend -net_name hold_mend_net
+  }
+  puts "ECO hold mend $pass: [llength $ends] register inputs get a buffer"
+  set touched [eco_legalize_and_route $block $before]
+  eco_estimate $touched
+  eco_slack "global route, hold mend $pass"
+}
+
 # DETAILED ROUTE
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
