@@ -190,10 +190,10 @@ Pins
 
 Every pin of the core is a signal pin on the die edge except the supplies,
 which are the M9 straps (see Power). Pin shapes are 0.024 x 0.192 um on M5,
-0.192 x 0.024 um on M4, 0.192 x 0.032 um on M6 and 0.032 x 0.256 um on M7
+0.192 x 0.024 um on M4 and 0.192 x 0.032 um on M6
 (``flow/scripts/top_pins.tcl``).
 
-.. list-table:: Core pins (run 21, pin centres from ``doc/tools/pin_ranges.tcl``)
+.. list-table:: Core pins (run 23, pin centres from ``doc/tools/pin_ranges.tcl``)
    :header-rows: 1
    :widths: 14 40 14 24 8
 
@@ -210,49 +210,49 @@ which are the M9 straps (see Power). Pin shapes are 0.024 x 0.192 um on M5,
      - y 162.636 to 167.82
      - 47
    * - west
+     - ``scan_in`` and ``scan_out`` bits 4p+4 to 4p+7 of the northern
+       partitions (p = 0 to 3), ``scan_in`` of each partition below its
+       ``scan_out``
+     - M4 and M6
+     - y 167.952 to 171.28
+     - 32
+   * - west
+     - the same of the southern partitions (p = 4 to 7)
+     - M4 and M6
+     - y 158.992 to 162.444
+     - 32
+   * - west
      - ``fb_in_data[287:0]`` (bit 0 to the south), ``fb_in_valid``
      - M4 and M6
-     - y 143.888 to 186.64
+     - y 143.244 to 187.212
      - 289
    * - east
      - ``fb_out_data[287:0]``, ``fb_out_valid``
      - M4 and M6
-     - y 145.68 to 179.984
+     - y 148.496 to 180.108
      - 289
    * - east
      - ``sts_data[15:0]``, ``sts_valid``, ``sts_ready``
-     - M6
-     - y 180.24 to 184.592
+     - M4 and M6
+     - y 180.24 to 182.032
      - 18
    * - north
      - ``txk_data[39:0]``, ``txk_valid`` for k = 0 to 3
      - M5
      - x 67.548 to 81.036, plus 143.856k
      - 164
-   * - north
-     - ``scan_in`` and ``scan_out`` bits 4p+4 to 4p+7 for p = 0 to 3
-     - M7
-     - ``scan_in`` x 72.912 to 73.808, ``scan_out`` x 74.064 to 74.96,
-       plus 143.856p, on the nearest M7 track (within 0.032 um)
-     - 32
    * - south
      - ``tx4_*`` to ``tx7_*``, each below its partition
      - M5
      - as the north row
      - 164
-   * - south
-     - the scan bits of partitions 4 to 7
-     - M7
-     - as the north row
-     - 32
 
-The west and east pins lie within the spine's span, alternating between M4
-and M6 from its centre outward. Each output's pins stand over (or under)
-the partition pins that drive them. The scan ports of a partition stand
-on M7 at the x of that partition's scan pins, and their wires cross the
-partition on M7, which the partitions leave free. (From the west edge, the wire to
-the far partitions was 560 um long and missed the scan ports' 30% budget in
-the functional modes by 161 ps in run 14.)
+The west and east pins lie within the spine's span, y 140.13 to 190.35,
+on the slots of M4 and M6 nearest its centre. Each output's pins stand over
+(or under) the partition pins that drive them. The partitions' scan wires
+run along the spine from the west edge, up to about 560 um, which the
+tester's clock allows, since the scan ports are timed only in ``shift`` and
+``capture``.
 
 The partition's signal pins, in R0 (``flow/scripts/channel_pins.tcl``, read
 on run 21's routed partition), are all on M5:

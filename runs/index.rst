@@ -303,6 +303,30 @@ is that of the propagated tree with extracted parasitics.
      - 2,204
      - (not a target)
      - release_1_0
+   * - 22
+     - partition
+     - 3,375 in chains
+     - 131.7 x 131.8
+     - trial for release 1.1, same layout as run 21; sign-off PASS but ``record``
+     - +50.9 at sign-off
+     - 0
+     - +3.8 at sign-off
+     - 0 DRC
+     - 3,293
+     - 51.8%
+     - release_1_1
+   * - 22
+     - top
+     - 1,937 register clock pins
+     - 575.3 x 328.3
+     - trial for release 1.1, scan pins on the west edge, two-round ECO
+     - +16.8 through the views, -26.5 against the budgets (flow)
+     - 0
+     - -5.4 at sign-off (``fb_in_data[274]``)
+     - 0 DRC
+     - (not read)
+     - (not a target)
+     - release_1_1
 
 Run 3 is the partition from which the top's abstract was written for run 5.
 Run 4 used the abstract of run 2, and had floating supply pins on the
@@ -358,3 +382,7 @@ with an empty build folder, with the BIST select registered at each
 partition pin, the top's tree levelled to the partitions' budget reference
 and the top repaired against their output budgets (``release_1_0``). Its
 layout is ``top_route.png``.
+
+Run 22 is the trial build of release 1.1's changes, stopped after the top's
+ECO stage and the checks that it needed (``release_1_1``). Its partition
+is run 21's layout again, built from the same RTL and flow.

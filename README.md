@@ -160,7 +160,8 @@ Open and weak points:
 The project needs the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with
 its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator and Icarus
-Verilog. `.ci/run` checks that they are present.
+Verilog, and SymbiYosys with Yices for the proof. `.ci/run` checks that
+they are present.
 
 ## Commands
 
@@ -174,7 +175,7 @@ Verilog. `.ci/run` checks that they are present.
 | `make ci-flow` | the partition through global placement, with its constraint, macro and supply checks and the floorplan check |
 | `make early` | `signoff run --early` on both levels |
 | `make channel-synth`, `channel-place`, `channel-abstract`, `top-synth`, `top-place`, ... | flow stages (`flow/Makefile.flow`) |
-| `make top-eco` | the top's ECO stage on its routed database, in two rounds (variants `eco1` and `eco`): grid via spacing, high-slew clock groups split and buffered (first round), slew, hold and setup repair (10 ps setup margin), reroute, fill, final report and GDS |
+| `make top-eco` | the top's ECO stage on its routed database, in three rounds (variants `eco1`, `eco2` and `eco`): grid via spacing, high-slew clock groups split and buffered (first round), slew, hold and setup repair (10 ps setup margin), a hold mend on the global-route estimate, reroute, fill, final report and GDS |
 | `make signoff` | both levels from a clean checkout to GDS (the top through its ECO stage), `signoff run` on each (the partition's beside the top's flow; `SIGNOFF_FLAGS=--record` for a release), the own checks and the scan shift simulation on the final netlists |
 | `make release-check` | `signoff run --release` on both levels side by side, each into its own folder |
 | `make own-checks` | the project's own checks (`runs/own_checks.rst`): SLVT share, SRAM path slack, flat timing across both levels with the views compared against it, partition budgets in all eight placements, the views against the routed partition, the BIST select timed flat, four-state simulation of RTL and netlists, floorplan targets on the routed databases, BIST on the assembled final netlists |
@@ -183,10 +184,16 @@ Verilog. `.ci/run` checks that they are present.
 | `make handoff`, `make handoff-readback` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC by mode of both levels into `build/handoff` with a manifest, and each view read back once |
 | `make doc-tables` | the chain table of the test note, from the final chain lists |
 | `PIN_DB=... PIN_LEVEL=top openroad -exit doc/tools/pin_ranges.tcl` | the pin spans and counts by group of a routed database (`PIN_LEVEL=partition` for the partition), for the pin tables of the integration notes |
-| `make doc-figures` | the clock arrival, power, drop and timing figures of the integration notes, from both sign-off runs and one sta session per corner |
+| `make doc-figures` | the clock arrival, power, drop and timing figures of the integration notes, from both sign-off runs and one openroad session per corner, with the clock means from the signoff helper's `mean_clock_arrival` |
+| `make top-budget-report` | the flow's view of the partition budgets on the final top (budget arcs in place of the views), one session a corner with the sign-off's parasitics, to be set beside `check-partition-budgets` |
+| `make capture-paths` | the partition's worst capture slack on the paths that `test_mode` opens (SRAM bypass, registers behind the open clock gates, `scan_en`) |
+| `make formal-de-again`, `make formal-de-again-cases` | k-induction proof that top control mutant 110 changes no output of the raster tracker on rasters that keep the rules, and the case that must fail it |
+| `make bist-results-case` | the top bench with a BIST result bit flipped in the report, which the controller's assertion must stop |
+| `make top-floorplan-cases` | the top's floorplan check on its placed database with each case of `tests/cases/top_floorplan_*` (run by `make own-check-cases`) |
 
 `make test` runs, side by side: bench, coverage and mutants at both levels
-(`signoff run --only lock,design,bench,coverage,mutants`), Verilator lint, the partition
+(`signoff run --only lock,design,bench,coverage,mutants`), Verilator lint,
+the proof on the raster tracker and its case, the partition
 flow through global placement with its checks and `signoff run --early` on
 that database, and `signoff run --early` on the top's netlist with the
 partitions as black boxes. It ends with the count of passed and failed
