@@ -14,36 +14,41 @@ the die on its own clock. It is built in ASAP7 with OpenROAD-flow-scripts.
 
 ## Status
 
-Release 1.0 is commit 3cc9756, built as run 21 from a clean checkout with
-an empty build folder (`runs/release_1_0.rst`). Both levels pass the
-`signoff` command with the release bars (`signoff run --release`):
+Release 1.0 (commit 3cc9756, run 21, `runs/release_1_0.rst`) is the last
+recorded release. Both levels passed the `signoff` command there, with the
+release bars too, and its figures stand in the table below. The design is
+not signed off.
 
-| Level | `make signoff` (with `--record`) | `signoff run --release` |
-|---|---|---|
-| `output_channel` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| `splitter_core` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+Release 1.1 is not yet recorded. Its design, constraints and flow are those
+of commit 6ed3700 and later: every scan pin on the west edge, scan ports
+timed at the tester's clock only, the mode `capture` at both levels, views
+written at the clock slew that the top promises, budget arcs no longer
+derated twice, two periods of setup on the paths from the partitions' BIST
+results, a three-round ECO stage with a hold mend, and the RTL fixes of
+review H8 and H11. Its build from a clean checkout (run 23) had reached the
+top's flow when this record was written, and it did not finish. What the
+trial build of these changes (run 22) showed, and how each fault it found
+was fixed before run 23, is in `runs/release_1_1.rst`.
 
-The design is not signed off, because two of the project's own checks
-fail on that build. They stand in `signoff/pending` with their figures and
-causes:
+The two own checks that failed on release 1.0 stand in `signoff/pending`
+until the release build shows them passing:
 
-- `partition_budgets`: one port budget of the partition does not hold in
-  its placement, setup at SS on `u_channel7/scan_out[3]` by -15.3 ps. That
-  wire crosses the partition on M7 to its port and cannot be buffered
-  there. Hold now holds in every placement (run 20: -31.3 ps).
-- `flat_timing`: through the slow view the top reads up to 4.4 ps more
-  setup slack than flat timing on the partitions' long `mbist_result_addr`
-  outputs (2 ps allowed). Flat timing of those paths passes, and every
-  other item of the flat run passes.
+- `partition_budgets`: release 1.0's miss (-15.3 ps on
+  `u_channel7/scan_out[3]`) came from a pixel-clock budget on the scan
+  ports, which have no such budget now. On run 22 the check passed in
+  `func` and `shift` (`mbist` was not run), with the scan pins judged in
+  `shift`.
+- `flat_timing`: on run 22's layout the views written at the promised slew
+  read at most -2.2 ps more setup slack than flat timing, where run 21's
+  views read 4.1 ps (H9). The flat run itself failed hold at FF by -5.4 ps
+  on `fb_in_data[274]` after two ECO rounds; a further round with the hold
+  mend read +9.8 ps on the ECO's own extraction.
 
-Every other own check passes on run 21, among them the BIST select timed
-flat across both levels (`check-select-timing`, which failed by 140.7 ps
-on run 20 before the select was registered at each partition pin), the
-scan shift through all 36 chains and the BIST on the assembled final
-netlists. Figures are in `runs/signoff.csv`. SRAM figures rest on the
-SRAM's typical-only view with a 10% derate, and the top's figures on the
-partition's timing views, so both are estimates. Flat timing of both
-levels is the own check `check-flat-timing`.
+The figures below are release 1.0's, on the RTL before the fixes of H8 and
+H11, with the partitions' scan pins still at the north and south edges.
+SRAM figures rest on the SRAM's typical-only view with a 10% derate, and
+the top's figures on the partition's timing views, so both are estimates.
+Flat timing of both levels is the own check `check-flat-timing`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -68,77 +73,77 @@ levels is the own check `check-flat-timing`.
 RTL freeze: the RTL was frozen at commit 0eb002b, and the outlines that
 follow from it are derived in `doc/plan.rst` (section Outlines at RTL
 freeze) and are a goal of both levels' locked limits: partition 133.812 x
-133.92 um, die 577.476 x 330.48 um with 10.04 um channels. Two RTL changes
-have been made since: commit 0ca978e moved the status stream's
-`sts_ready` select into a module of its own, and commit 4ff292d registers
-the BIST select at each partition pin. Neither changed an outline.
+133.92 um, die 577.476 x 330.48 um with 10.04 um channels. Three RTL changes
+have been made since, none of which changed an outline: commit 0ca978e
+moved the status stream's `sts_ready` select into a module of its own,
+commit 4ff292d registers the BIST select at each partition pin, and commit
+bc8cd06 fixes the raster tracker (a DE run to the end of its line) and the
+BIST controller (no earlier run's address after an abort), each asked for
+by a failing bench run. Commit c5b3b13 adds a simulation-only assertion to
+the BIST controller.
 
 Closed:
 
-- Specification, review table (R1 to R13, S1 to S5, H1 to H11), reference
-  model and RTL; the top-level bench (12 runs) and a partition bench (6
-  runs, with the BIST hold window and the compare boundary tested at both
-  edges); coverage 100% at the partition and 99.5% of lines and 98.9% of
-  branches at the top.
-- Mutants at run 21: the top 30 of 30 and 18 of 20 control mutants; the
-  partition 29 of 30 and 17 of 20 with its own bench, 26 of 30 and 16 of
-  20 by the top bench alone (the release bar).
-- Constraints in func, mbist and shift at both levels, with the BIST select
-  timed in every mode; the flow of both levels to GDS with the top's ECO
-  stage; sign-off of each level by the `signoff` command, with the release
-  bars.
-- The partition's timing views against its routed layout: exact to 0.0 ps
-  for setup at SS and hold at FF at every pin (`check-partition-view`).
-- Every register clocked and every endpoint constrained in the flat run of
-  both levels in every mode.
-- Scan shift through all 36 chains and BIST on the assembled final
-  netlists; the hand-off views written and read back (`runs/handoff.rst`).
+- Specification, review table (R1 to R13, S1 to S5, H1 to H16, P1 to P9),
+  reference model and RTL; the top-level bench (12 runs, among them
+  `raster_full_de` and `bist_abort_early`, which failed before the RTL
+  fixes of H11 and H8) and a partition bench (6 runs), both passing in
+  `make test` on this commit with coverage and mutants.
+- Top control mutants: 18 of 20 caught. Mutant 110 (`de_again` stuck at 0)
+  is proven equivalent on every raster that keeps the rules (`make
+  formal-de-again`, with two assumptions on the inputs); mutant 111 is an
+  encoder clock-gate enable, power-only.
+- Constraints in func, mbist, shift and capture at both levels. Scan ports
+  have their budgets at the tester's clock in shift and capture and a
+  bound of one tester period in func and mbist; the paths from the
+  partitions' BIST results have two periods of setup, backed by an
+  assertion in the BIST controller.
+- Every pin on the specification's side: inputs, scan, test, clocks and
+  resets west, status and bus output east, each `tx` group at its
+  partition's edge; the floorplan check holds these sides on run 22's
+  placement and fails on release 1.0's (case
+  `top_floorplan_scan_over_partitions`).
+- The partition's views written at the clock slew that the top promises at
+  the partition's clock pin, so they read no more setup slack than flat
+  timing (H9, shown on run 22's layout); the flow's budget arcs no longer
+  derated twice (H15).
+- The flow of both levels to GDS; sign-off of each level by the `signoff`
+  command, with the release bars, on release 1.0.
 
 Open and weak points:
 
-- `partition_budgets` and `flat_timing` fail (see Status). The planned
-  fixes are a load on the partition's `scan_out` ports in its SDC that
-  stands for the M7 wire over the partition, and stronger output drivers
-  or output arcs written at the top's wire load.
-- The top's repair reads the partitions' output budgets, and those read
-  7 to 21 ps more pessimistic than `check-partition-budgets` on the same
-  paths (a trial on run 20), so the flow over-repairs them; the cause is not
-  traced. Input budgets are left to the views, because a check arc counts
-  from the early clock at the pin. At the end of the ECO stage three
-  outputs still missed their budgets in the flow's own figures at SS
-  (`u_channel7/scan_out[3]` -39.5 ps, `u_channel6/scan_out[0]` -15.1 ps,
-  `u_channel4/mbist_result_addr[9]` -10.7 ps), of which the flat check
-  finds only the first (-15.3 ps).
-- A raster whose DE runs to the last cycle of the line stores no reference
-  width: the active-width measurement reads 0 and a single narrower line
-  is not seen as a raster change (review H11, found by a probe run of the
-  bench, not yet fixed). Top control mutant 110 (`de_again` stuck at 0)
-  survives because the width checks cover it on every other raster; mutant
-  111 (an encoder clock-gate enable) is power-only.
-- A BIST run aborted 18 to 20 cycles after `mbist_en` rises, with no reset
-  since the previous run, reports the previous run's failure addresses
-  instead of 8'hFF (review H8, found before the select was registered and
-  not probed since). Partition mutants 18 (reported equivalent by an ABC
-  equivalence run on the matrix that is not committed), 90 and 100
-  (encoder clock-gate enables, invisible at the ports on legal rasters)
-  and 109 (a reset that only clears state within three cycles) survive the
-  top bench; 6, 8 and 11 are caught only by the partition bench.
+- Release 1.1 is not built to the end (above). On it, both levels' whole
+  sign-off runs, every own check, the scan shift, the BIST on the assembled
+  netlists, the hand-off and its read-back, `make own-check-cases` and the
+  hand-off read-back cases are still to run. The top's three-round ECO
+  stage and its hold mend were tried only as a third round on run 22.
+- The partition's views carry no arc for `scan_en`, since they are written
+  with it held at 0, so the top's capture run times `scan_en` only to the
+  partition pins; the flat check and the partition's own capture run time
+  the rest.
+- In `capture` the BIST select registers are timed with either value,
+  because they are scan cells; the patterns must load them with 0, which
+  no check verifies.
+- The ECO's hold repair times the nets of its new buffers by wire load. The
+  hold mend on the global-route estimate covers what it leaves, tried so
+  far only as one extra round on run 22's database.
+- Partition mutants 18 (reported equivalent by an ABC equivalence run on
+  the matrix that is not committed), 90 and 100 (encoder clock-gate
+  enables) and 109 (a reset that only clears state within three cycles)
+  survive the top bench; 6, 8 and 11 are caught only by the partition
+  bench.
 - The benches leave some cases open: the exit side of the BIST hold window
   can only be seen by the collar's assertion, the top's abort-boundary runs
   are placed from the model's own constant, a clear in the three cycles
   before an `mbist_en` fall is unspecified and not driven, and
   `mbist_result` goes unchecked for about 21 cycles after a rise that
-  follows pending compares.
+  follows pending compares. The raster-change probe covers one narrower
+  line that ends early, not one that starts late.
 - The views' clock-to-output arcs are the late ones in the slow view and
   the early ones in the fast view, so hold at SS and setup at FF read
   through them are not exact. The flat check judges those cases.
-- The ECO stage re-times its touched nets on global-route parasitics but
-  cannot repair on them: repair_timing re-estimates every net from its
-  source, so the second round repairs on extracted parasitics.
-- Hold at the partition's SRAM inputs is 3.8 ps at FF. Capture with
-  `test_mode` high and `scan_en` low is not a timed mode.
-- `make doc-figures` reads the signoff helper's internal procedures for the
-  clock means, so a later signoff release can stop it.
+- Hold at the partition's SRAM inputs is 3.8 ps at FF, the thinnest margin
+  of the design.
 
 ## Documents
 
@@ -153,7 +158,9 @@ Open and weak points:
 - `doc/test_note.rst`: the 36 scan chains and the BIST result format, for
   the test engineer.
 - `runs/index.rst`: the table of runs, with a record of each run that
-  decided something; `runs/release_1_0.rst` for release 1.0 (run 21).
+  decided something; `runs/release_1_0.rst` for release 1.0 (run 21) and
+  `runs/release_1_1.rst` for the changes of release 1.1 and their trial
+  (run 22).
 
 ## Tools
 
