@@ -324,8 +324,9 @@ yet.
        that pin's ``max_transition``. The slow and typical views take their
        arcs at that slew and their setup values at a sharp edge, the fast
        view the reverse (plan, Timing views).
-     - ``check-flat-timing`` (views against flat) and the top's sign-off
-       (``electrical``, the promised slew)
+     - ``check-flat-timing`` (views against flat: -2.2 ps on run 22's
+       layout, 4.1 ps with run 21's views) and the top's sign-off
+       (``electrical``, the promised slew, PASS on run 22's extra ECO round)
    * - H10
      - Four clock buffers of the top drove nothing after the tree stage's
        stray-register move, so their nets had no parasitics and the
@@ -404,8 +405,13 @@ yet.
      - medium
      - The partitions' cell derate is 1 while the budgets stand in, and the
        SDC's derates return with the views. The budget latencies are taken
-       at the clock slew that the top delivers (H9).
-     - ``make top-budget-report`` beside ``check-partition-budgets``
+       at the clock slew that the top promises (H9). On run 22 the two
+       measures then agree in required time within 0.1 ps, and differ by
+       4.7 to 4.8 ps on the five worst outputs because the check picks its
+       reference register again in each placement. Open: the check should
+       count from the register that the budget file names.
+     - ``make top-budget-report`` beside ``check-partition-budgets`` on
+       run 22 (``runs/release_1_1.rst``)
    * - H16
      - The stimulus of the probe that found H11 was left out of the bench,
        because the ``raster`` run would then have failed.

@@ -19,7 +19,10 @@ core.
 Run 21 is release 1.0: both levels built from a clean checkout of commit
 3cc9756, each passing the sign-off command with the release bars. Two own
 checks across the levels are still open (see the README), so the core is
-not signed off. The views and figures below are those of run 21.
+not signed off. The views and figures below are those of run 21, except the
+core's pin table, which is read on run 22, the trial of release 1.1, whose
+pin sides, scan timing and mode ``capture`` these notes describe. Release
+1.1 is not yet recorded.
 
 Outlines
 --------
@@ -193,7 +196,7 @@ which are the M9 straps (see Power). Pin shapes are 0.024 x 0.192 um on M5,
 0.192 x 0.024 um on M4 and 0.192 x 0.032 um on M6
 (``flow/scripts/top_pins.tcl``).
 
-.. list-table:: Core pins (run 23, pin centres from ``doc/tools/pin_ranges.tcl``)
+.. list-table:: Core pins (run 22, pin centres from ``doc/tools/pin_ranges.tcl``)
    :header-rows: 1
    :widths: 14 40 14 24 8
 

@@ -69,3 +69,108 @@ The trial showed four faults, each fixed before run 23.
 constraints. The flat run in ``capture`` passed everything but the bus
 input's hold above. These were run on run 22's databases with the sign-off
 netlists and parasitics of that run.
+
+Run 22 with a third ECO round
+-----------------------------
+
+To try the ECO stage's hold mend and the views written at the promised
+slew together, one more ECO round ran on run 22's final top (variant
+``eco4``, from the scripts of commit 6ed3700), and the top's sign-off
+checks of timing ran on it with those views (``signoff run --only
+parasitics,corners,slack,electrical,clocks``). The round's own lines::
+
+    ECO global route fast hold: worst -6.6 ps, total -14.6 ps over 3 endpoints
+    ECO hold mend 1: 3 register inputs get a buffer
+    ECO global route, hold mend 1 fast hold: worst 4.5 ps, total 0.0 ps over 0 endpoints
+    ECO hold mend 2: 1 register inputs get a buffer
+    ECO global route, hold mend 2 fast hold: worst 7.0 ps, total 0.0 ps over 0 endpoints
+    ECO after, through the views slow setup: worst 16.7 ps, total 0.0 ps over 0 endpoints
+    ECO after, through the views fast hold: worst 9.8 ps, total 0.0 ps over 0 endpoints
+
+.. list-table:: Top sign-off checks of timing on run 22 after the extra round
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - PASS, 60 of 60 items: setup +16.7 ps at SS and hold +9.2 ps at FF in
+       ``func`` and ``mbist``, hold +9.2 ps in ``shift`` and ``capture``
+   * - ``electrical``
+     - PASS, 25 of 25, with the views' ``max_transition`` of 24, 18 and
+       15 ps at the partitions' clock pins (the top delivered 20.4, 15.0
+       and 12.4 ps)
+   * - ``corners``, ``parasitics``
+     - PASS
+
+This is a trial on a database that the release flow does not make (the
+partition's run 21 views were in the top's flow up to the ECO stage), so it
+shows the method, not release 1.1's figures.
+
+Run 23
+------
+
+Run 23 started from a clean clone of commit 6ed3700 with an empty build
+folder (``make signoff SIGNOFF_FLAGS=--record JOBS=8 NUM_CORES=8``). The
+partition was routed, its views were written at the promised clock slews,
+and its whole sign-off run ended in SIGNOFF PASS (28 checks)::
+
+    figures: ... synth_cells=21971 ... cell_area_um2=3292.8 ... power_mw=28.395 period_ns=0.8417
+             setup_slack_ns=0.050859 hold_slack_ns=0.003769 timed_endpoints=32914 exceptions=16
+             excepted_endpoints=32 max_delays_ns=10
+    SIGNOFF PASS output_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The views' budget references read 191.3 and 223.6 ps (early, late) at SS
+and 128.8 and 150.0 ps at FF, against 185.4 and 217.3 ps and 126.5 and
+147.6 ps at a sharp clock edge on run 22. The top's flow was at placement
+when this record was written, and the run did not finish in this session,
+so release 1.1 is not recorded.
+Earlier starts of the same run were stopped when run 22 showed the faults
+above, each time before the top's ECO stage.
+
+One budget, one figure
+----------------------
+
+We traced ``u_channel2/vout_data[13]`` into ``tx2_data[13]``, the worst
+output budget at SS on run 22 after the extra ECO round, in both measures
+with the same sign-off parasitics and ``func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Flow (``make top-budget-report``)
+     - ``check-partition-budgets``
+   * - required time at the pin (driver)
+     - 1,005.9 ps
+     - 1,005.8 ps
+   * - reference register
+     - ``u_matrix/g_result[2].high_sum[10]``, the one that the partition's
+       own sign-off picks nearest its mean arrival
+     - ``u_line_buffer/u_collar2/read_register[17]``, picked again nearest
+       the mean of this copy in place
+   * - clock at the partition's pin, late
+     - 456.5 ps
+     - 456.5 ps (in the reference's arrival)
+   * - reference latency inside, late
+     - 223.6 ps, partition alone at the promised 24 ps slew
+     - 218.7 ps, flat at the delivered 20.4 ps
+   * - derates
+     - 5% in the latency, none on the budget arc
+     - 5%
+   * - share
+     - 294.6 ps inside
+     - 294.6 ps inside
+   * - figure
+     - slack 31.2 ps
+     - margin 36.0 ps
+
+Run 21's flow derated the budget arc once more, which that run's 7 to 21 ps
+came from (H15), and that is fixed. The required times now agree within
+0.1 ps. The 4.8 ps left come from the reference: the check picks the
+register nearest the mean again in each placement, while the flow keeps the
+partition's own, and at the promised slew. The five worst outputs (all
+``u_channel2/vout_data``) differ by 4.7 to 4.8 ps, so the 1 ps
+agreement is not reached yet. The planned fix is in the check, which
+should count from the reference that the budget file names, as the
+partition's sign-off chose it. The ECO's hold buffers and the top's cells by
+kind are still to be counted on the release build.
