@@ -327,6 +327,19 @@ is that of the propagated tree with extracted parasitics.
      - (not read)
      - (not a target)
      - release_1_1
+   * - 23
+     - partition
+     - 3,375 in chains
+     - 131.7 x 131.8
+     - release 1.1 build from a clean checkout of 6ed3700; SIGNOFF PASS
+       with ``--record``; the top did not finish
+     - +50.9 at sign-off
+     - 0
+     - +3.8 at sign-off
+     - 0 DRC
+     - 3,293
+     - 51.8%
+     - release_1_1
 
 Run 3 is the partition from which the top's abstract was written for run 5.
 Run 4 used the abstract of run 2, and had floating supply pins on the
@@ -385,4 +398,6 @@ layout is ``top_route.png``.
 
 Run 22 is the trial build of release 1.1's changes, stopped after the top's
 ECO stage and the checks that it needed (``release_1_1``). Its partition
-is run 21's layout again, built from the same RTL and flow.
+is run 21's layout again, built from the same RTL and flow. Run 23 is the
+build of release 1.1 from a clean checkout; its partition signed off, and
+its top had not left placement when the session's record was written.
