@@ -407,9 +407,10 @@ yet.
        SDC's derates return with the views. The budget latencies are taken
        at the clock slew that the top promises (H9). On run 22 the two
        measures then agree in required time within 0.1 ps, and differ by
-       4.7 to 4.8 ps on the five worst outputs because the check picks its
-       reference register again in each placement. Open: the check should
-       count from the register that the budget file names.
+       4.7 to 4.8 ps on the five worst outputs. Of that, 0.5 ps is the
+       choice of reference register and about 0.9 ps the promised clock
+       edge; 3.5 ps of the reference's latency inside (223.6 ps alone,
+       219.2 ps in place) are not traced. Open.
      - ``make top-budget-report`` beside ``check-partition-budgets`` on
        run 22 (``runs/release_1_1.rst``)
    * - H16

@@ -166,11 +166,14 @@ with the same sign-off parasitics and ``func.sdc``:
 
 Run 21's flow derated the budget arc once more, which that run's 7 to 21 ps
 came from (H15), and that is fixed. The required times now agree within
-0.1 ps. The 4.8 ps left come from the reference: the check picks the
-register nearest the mean again in each placement, while the flow keeps the
-partition's own, and at the promised slew. The five worst outputs (all
-``u_channel2/vout_data``) differ by 4.7 to 4.8 ps, so the 1 ps
-agreement is not reached yet. The planned fix is in the check, which
-should count from the reference that the budget file names, as the
-partition's sign-off chose it. The ECO's hold buffers and the top's cells by
+0.1 ps, and the five worst outputs (all ``u_channel2/vout_data``) differ by
+4.7 to 4.8 ps. A trial copy of the check that counts from the budget file's
+register in every placement read ``high_sum[10]`` at 675.7 ps, 0.5 ps after
+``read_register[17]``, so the choice of register explains little. Most of
+the rest is the reference's latency inside: 223.6 ps in the partition alone
+at the promised 24 ps edge against 219.2 ps in place, behind a 20.4 ps
+edge. The edge explains about 0.9 ps by the partition's own measurement
+(0.23 ps of arrival per ps of clock slew), and the other 3.5 ps are not
+traced yet. The 1 ps agreement is therefore not reached, and the trial
+copy of the check was not kept. The ECO's hold buffers and the top's cells by
 kind are still to be counted on the release build.

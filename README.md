@@ -119,10 +119,12 @@ Open and weak points:
   stage and its hold mend were tried only as a third round on run 22.
 - The flow's budget figures and `check-partition-budgets` agree in required
   time within 0.1 ps (run 22), but still differ by about 4.8 ps on the
-  worst outputs, because the check picks its reference register again in
-  each placement where the flow keeps the partition's own. The fix planned
-  is in the check. The ECO's hold buffers and the top's cells by kind are
-  not yet counted on a release build.
+  worst outputs, the flow being the more pessimistic. The reference
+  register's latency inside the partition reads 223.6 ps alone and 219.2 ps
+  in place; the promised clock edge explains about 0.9 ps of it and the
+  choice of register 0.5 ps, and the rest is not traced. The ECO's hold
+  buffers and the top's cells by kind are not yet counted on a release
+  build.
 - The partition's views carry no arc for `scan_en`, since they are written
   with it held at 0, so the top's capture run times `scan_en` only to the
   partition pins; the flat check and the partition's own capture run time
