@@ -400,4 +400,4 @@ Run 22 is the trial build of release 1.1's changes, stopped after the top's
 ECO stage and the checks that it needed (``release_1_1``). Its partition
 is run 21's layout again, built from the same RTL and flow. Run 23 is the
 build of release 1.1 from a clean checkout; its partition signed off, and
-its top had not left placement when the session's record was written.
+its top was in detailed routing when the session's record was written.

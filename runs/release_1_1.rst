@@ -121,9 +121,10 @@ and its whole sign-off run ended in SIGNOFF PASS (28 checks)::
 
 The views' budget references read 191.3 and 223.6 ps (early, late) at SS
 and 128.8 and 150.0 ps at FF, against 185.4 and 217.3 ps and 126.5 and
-147.6 ps at a sharp clock edge on run 22. The top's flow was at placement
-when this record was written, and the run did not finish in this session,
-so release 1.1 is not recorded.
+147.6 ps at a sharp clock edge on run 22. The top's flow had passed global
+routing, where its repair against the budgets ended at +0.4 ps of setup,
+and was in detailed routing when this record was written. The run did not
+finish in this session, so release 1.1 is not recorded.
 Earlier starts of the same run were stopped when run 22 showed the faults
 above, each time before the top's ECO stage.
 

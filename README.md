@@ -25,8 +25,9 @@ timed at the tester's clock only, the mode `capture` at both levels, views
 written at the clock slew that the top promises, budget arcs no longer
 derated twice, two periods of setup on the paths from the partitions' BIST
 results, a three-round ECO stage with a hold mend, and the RTL fixes of
-review H8 and H11. Its build from a clean checkout (run 23) had reached the
-top's flow when this record was written, and it did not finish. What the
+review H8 and H11. Its build from a clean checkout (run 23) signed off the
+partition (SIGNOFF PASS) and had taken the top to detailed routing when
+this record was written, and it did not finish. What the
 trial build of these changes (run 22) showed, and how each fault it found
 was fixed before run 23, is in `runs/release_1_1.rst`.
 
