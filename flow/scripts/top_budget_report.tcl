@@ -26,13 +26,10 @@ set check [expr { $corner == "fast" ? "hold" : "setup" }]
 set rows {}
 set budget [read_partition_budget $::env(CHANNEL_VIEW_DIR)/output_channel_$corner.budget]
 set period [get_property [get_clocks pix_clk] period]
-if { $delay == "max" } {
-  set arc [expr { [dict get $budget late_latency] + $period - [dict get $budget outside_max] }]
-} else {
-  set arc [expr { [dict get $budget early_latency] - [dict get $budget outside_min] }]
-}
+set share [expr { $delay == "max" ? $period - [dict get $budget outside_max] : -[dict get $budget outside_min] }]
 foreach partition [get_cells -filter "ref_name == output_channel"] {
   set name [get_full_name $partition]
+  set arc $::partition_budget_arc($name,$corner,$delay)
   foreach pin [get_pins $name/* -filter "direction == output"] {
     set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -sort_by_slack]
     if { [llength $paths] == 0 } {
@@ -48,10 +45,13 @@ foreach partition [get_cells -filter "ref_name == output_channel"] {
   }
 }
 set rows [lsort -real -index 0 $rows]
+# The reference's arrival is the clock at the pin plus the arc less the
+# partition's share, to be set beside the REFERENCE lines of
+# check-partition-budgets.
 foreach row [lrange $rows 0 [expr { $::env(BUDGET_REPORT_COUNT) - 1 }]] {
   lassign $row slack pin clock_arrival arc endpoint
-  puts [format "BUDGET %s %s %s: slack %.1f ps, clock at the partition pin %.1f ps, budget arc %.1f ps (-> %s)" \
-          $check $corner $pin $slack $clock_arrival $arc $endpoint]
+  puts [format "BUDGET %s %s %s: slack %.1f ps, clock at the partition pin %.1f ps, budget arc %.1f ps, reference %.1f ps (-> %s)" \
+          $check $corner $pin $slack $clock_arrival $arc [expr { $clock_arrival + $arc - $share }] $endpoint]
 }
 
 # The worst path in full, for the trace
