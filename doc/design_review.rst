@@ -404,15 +404,25 @@ yet.
        measured with derates and its share is no delay.
      - medium
      - The partitions' cell derate is 1 while the budgets stand in, and the
-       SDC's derates return with the views. The budget latencies are taken
-       at the clock slew that the top promises (H9). On run 22 the two
-       measures then agree in required time within 0.1 ps, and differ by
-       4.7 to 4.8 ps on the five worst outputs. Of that, 0.5 ps is the
-       choice of reference register and about 0.9 ps the promised clock
-       edge; 3.5 ps of the reference's latency inside (223.6 ps alone,
-       219.2 ps in place) are not traced. Open.
+       SDC's derates return with the views. On run 22 the two measures
+       then agreed in required time within 0.1 ps, and still differed by
+       4.7 to 4.8 ps on the five worst outputs: the flow put the reference
+       4.4 ps later than flat timing. Traced on ``u_channel2`` at SS: the
+       view lumps the partition's clock wire from the pin to its root
+       buffer into the pin's capacitance, so the top's pin driver (BUFx12f)
+       read 24.9 ps into the view against 21.5 ps into the wire (3.4 ps);
+       the budget file's latency was measured from an ideal 24 ps ramp at
+       the port, which left the root buffer's input at 52.8 ps of slew
+       against 42.0 ps behind the real driver (2.2 ps in that buffer, less
+       1.3 ps of wire). The flow now counts each partition's reference from
+       its pin driver's input, with the latency measured behind that
+       driver cell with the partition's own parasitics (a driver file
+       beside each budget file). On run 22's layout the flow's five worst
+       outputs then read 35.9 to 36.9 ps, the check 36.0 ps at the worst,
+       and the reference 675.5 ps against 675.7 ps in flat timing for the
+       same register.
      - ``make top-budget-report`` beside ``check-partition-budgets`` on
-       run 22 (``runs/release_1_1.rst``)
+       run 22 (``runs/release_1_1.rst``), and on release 1.1's build
    * - H16
      - The stimulus of the probe that found H11 was left out of the bench,
        because the ``raster`` run would then have failed.

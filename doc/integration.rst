@@ -127,9 +127,17 @@ Timing views and corners
   derate. At FF each output arc takes its early arrival. The top applies its
   own derates to the output arcs.
 * Beside each view, a budget file gives the early and late clock latency of
-  the register from which the partition's port budgets count. The top's
-  tree and repair read it, and a chip that times the partition from its
-  views should do the same.
+  the register from which the partition's port budgets count, from the
+  clock pin driven by an ideal ramp at the promised slew. The top's tree
+  reads it. Beside the slow and fast views, a driver file gives the same
+  register's latency from the input of one BUFx12f_ASAP7_75t_L beside the
+  clock pin, measured with the partition's parasitics behind that driver,
+  at input slews from 2 to 60 ps. The top's repair counts the budgets from
+  it, since the view lumps the partition's clock wire into the pin's
+  capacitance and a driver reads slower into that than into the wire
+  (3.4 ps at SS on run 22). A chip that times the partition from its views
+  should drive each clock pin with that cell beside the pin and do the
+  same.
 
 Timing at sign-off
 ~~~~~~~~~~~~~~~~~~

@@ -742,8 +742,18 @@ slew and their setup values at a sharp edge. The fast view takes its arcs
 at a sharp edge and its hold values at the promised slew. Each arc thereby
 errs on the safe side for the check that the view serves, by at most the
 effect of the promised slew (about 6 ps at SS). The budget reference's
-latencies, which the top's tree and repair read, are taken at the promised
-slew.
+latencies, which the top's tree reads, are taken at the promised slew.
+
+The top's repair counts the partition budgets from the reference register
+too, but from the input of the pin driver (BUFx12f_ASAP7_75t_L) that the
+top puts beside each partition clock pin. A driver file beside the slow
+and fast views gives that register's latency from the driver's input,
+measured with the driver in front of the partition and the partition's own
+parasitics behind it, at input slews from 2 to 60 ps. The top takes its own
+arrival and slew at the driver's input and its own wire from the driver to
+the pin. Counted from the pin, the view's lumped clock pin made the driver
+3.4 ps slower than into the real wire, and the ideal ramp at the port 2.2
+ps slower in the partition's root buffer (run 22, SS).
 
 Clock trees and power
 ---------------------

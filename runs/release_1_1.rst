@@ -166,15 +166,107 @@ with the same sign-off parasitics and ``func.sdc``:
      - margin 36.0 ps
 
 Run 21's flow derated the budget arc once more, which that run's 7 to 21 ps
-came from (H15), and that is fixed. The required times now agree within
-0.1 ps, and the five worst outputs (all ``u_channel2/vout_data``) differ by
-4.7 to 4.8 ps. A trial copy of the check that counts from the budget file's
-register in every placement read ``high_sum[10]`` at 675.7 ps, 0.5 ps after
-``read_register[17]``, so the choice of register explains little. Most of
-the rest is the reference's latency inside: 223.6 ps in the partition alone
-at the promised 24 ps edge against 219.2 ps in place, behind a 20.4 ps
-edge. The edge explains about 0.9 ps by the partition's own measurement
-(0.23 ps of arrival per ps of clock slew), and the other 3.5 ps are not
-traced yet. The 1 ps agreement is therefore not reached, and the trial
-copy of the check was not kept. The ECO's hold buffers and the top's cells by
-kind are still to be counted on the release build.
+came from (H15), and that is fixed. The required times then agreed within
+0.1 ps, and the five worst outputs (all ``u_channel2/vout_data``) differed
+by 4.7 to 4.8 ps. The choice of register explains 0.5 ps
+(``high_sum[10]`` reads 675.7 ps in place, ``read_register[17]``
+675.2 ps). The rest is where the flow put the reference: 456.5 ps at the
+pin plus 223.6 ps, 680.1 ps, against 675.7 ps in flat timing for the same
+register. The clock paths of the two, stage by stage (sta on run 22's
+sign-off netlists and parasitics, and the flow's report):
+
+.. list-table:: Late clock to ``high_sum[10]`` of ``u_channel2`` at SS
+   :header-rows: 1
+
+   * - Stage
+     - Flow (view, then budget file)
+     - Flat timing
+   * - pin driver ``clock_pin_driver9406`` (BUFx12f), input to output
+     - 24.9 ps into the view's pin capacitance (12.8 fF lumped)
+     - 21.5 ps into the wire and the same capacitance
+   * - wire to the partition's root buffer
+     - 1.6 ps to the pin in the top, then 9.5 ps inside from an ideal
+       24 ps ramp
+     - 12.5 ps
+   * - slew at the root buffer's input
+     - 52.8 ps
+     - 42.0 ps
+   * - root buffer
+     - 36.1 ps
+     - 33.9 ps
+   * - rest of the tree to the register
+     - 178.0 ps
+     - 177.8 ps
+   * - from the pin driver's input
+     - 250.1 ps (680.1 ps)
+     - 245.6 ps (675.7 ps)
+
+So the view's lumped clock pin cost 3.4 ps in the top's pin driver, and the
+ideal ramp at the partition's port 2.2 ps in its root buffer and 0.2 ps
+after it, less 1.3 ps of wire: 4.4 ps. The budget file cannot carry the top's driver, so the fix
+is in the flow. A driver file beside each budget file now gives the
+reference's latency from the input of one BUFx12f_ASAP7_75t_L (the cell
+that the top puts beside every partition clock pin), measured in sta with
+that driver in front of the partition and the partition's own parasitics
+read below it, as flat timing reads them, at input slews from 2 to 60 ps
+(``flow/scripts/channel_driver_latency.tcl``). With the sign-off
+parasitics and the flat run's 19.2 ps at the driver's input the wrapper
+gives 245.6 ps, the flat run's figure to 0.01 ps; with the flow's
+parasitics and no top wire 243.8 ps. The top's repair and report now count
+each partition's reference from its pin driver's input: the flow's own
+arrival and slew there, the driver file's latency at that slew, and the
+flow's own wire from the driver to the pin.
+
+The same report on run 22's layout with this change (driver files from
+run 22's partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output (SS, setup)
+     - Flow before
+     - Flow now
+     - ``check-partition-budgets``
+   * - ``u_channel2/vout_data[13]``
+     - 31.2 ps
+     - 35.9 ps
+     - 36.0 ps (the worst of ``u_channel2``'s video pins)
+   * - ``u_channel2/vout_data[12]``
+     - 31.3 ps
+     - 36.0 ps
+     -
+   * - ``u_channel2/vout_data[18]``
+     - 31.5 ps
+     - 36.2 ps
+     -
+   * - ``u_channel2/vout_data[19]``
+     - 31.8 ps
+     - 36.5 ps
+     -
+   * - ``u_channel2/vout_data[16]``
+     - 32.2 ps
+     - 36.9 ps
+     -
+   * - reference of ``u_channel2``
+     - 680.1 ps
+     - 675.5 ps
+     - 675.7 ps (same register in place), 675.2 ps (the check's own pick)
+
+At FF the flow's early reference of ``u_channel2`` now reads 377.4 ps, the
+check's figure, where the budget file alone had given it 2.4 ps later: the
+old model had been optimistic for hold at the partition outputs by that
+much. The hold figures still differ: the flow reads 10.4 ps on
+``u_channel2/mbist_result_addr[2]``, the check 11.8 ps. The check counts
+output margins at the partition's driver beside the pin, so it leaves out
+the partition's own wire from that driver to the pin (0.7 ps on that pin,
+FF, partition alone), and the view's output arc drives the top's wire as a
+lumped load; the rest of the 1.4 ps lies there and is not traced further.
+The check is the looser of the two by that much, at hold only.
+
+Hold buffers on the same layout (``make top-hold-need``, FF, the flow's
+SDC, budgets in place of the views' outputs): of 2,547 hold buffers, 177
+are needed one by one (the hold slack through the buffer is not above its
+own delay plus 5 ps), and 2,370 would each leave more; 1,373 of them
+10 to 20 ps more, which matches the 20 ps hold margin that the top's
+repair keeps after the clock tree on placement estimates. Removing several
+of one chain takes the sum of their delays, so 2,370 is an upper bound.

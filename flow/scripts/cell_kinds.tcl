@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 
 # Name patterns of the added cells, below any hierarchy prefix
 set kinds {
-  tree          {clkbuf_* clkload* clock_leaf_buffer* clock_balance_buffer* eco_clock_buffer*}
-  port_buffer   {input* output*}
+  tree          {clkbuf_* clkload* clock_leaf_buffer* clock_balance_buffer* eco_clock_buffer*
+                 clock_pin_driver* clock_root_buffer* delaybuf_*}
+  port_buffer   {input* output* scan_out_driver_*}
   design_repair {place* wire* load_slew* max_length* fanout*}
   setup_repair  {rebuffer* split* clone* gain* sizeup*}
   hold_buffer   {hold*}
@@ -47,11 +48,20 @@ foreach inst [$block getInsts] {
   if { $found == "" && [regexp {^_[0-9]+__[0-9]+$} $leaf] } {
     set found setup_repair
   }
+  # Repair buffers on a clock net (long clock wires) belong to the tree
+  if { $found == "design_repair" } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK" } {
+        set found tree
+      }
+    }
+  }
   if { $found != "" } {
     dict incr counts $found
   } elseif { [string match SDF* $master_name] } {
     dict incr counts scan_flop
-  } elseif { [regexp {(^_[0-9]+_$)|\$|\[|^[a-z]} $leaf] } {
+  } elseif { [regexp {(^_[0-9]+_$)|\$|\[} $leaf] } {
     dict incr counts synthesized
   } else {
     lappend unknown [$inst getName]
