@@ -84,6 +84,162 @@ global_route -start_incremental
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# HOLD TRIM
+# Only where ECO_HOLD_TRIM is set (ps). Every hold buffer, of any stage, is
+# removed where the worst hold through it, less its own delay, stays at
+# ECO_HOLD_TRIM at the fast corner. Buffers of one endpoint go one a batch,
+# and the batch is taken again on the new timing, since two buffers of one
+# chain each pass the test alone. On run 22's final top, 2,370 of 2,547
+# hold buffers passed it one by one at 5 ps (make top-hold-need), most with
+# 10 to 20 ps to spare: the tree stage repairs hold to 20 ps on placement
+# estimates. A net that loses a buffer has no parasitics until the next
+# estimate, which times it faster and so errs towards keeping buffers.
+# The worst hold through a buffer's output, less the buffer's own delay,
+# from the pins' own slacks and arrivals (min over the scenes, which is the
+# fast one). Run 24's first ECO round crashed in sta (signal 11 in
+# Path::vertex) reading the points of a path found through a new hold
+# buffer after the parasitics were read again, so no path is read here.
+proc hold_without { name } {
+  set output [get_pins -quiet $name/Y]
+  set input [get_pins -quiet $name/A]
+  if { $output eq "" || $input eq "" } {
+    return ""
+  }
+  set slack [get_property $output slack_min]
+  set own ""
+  foreach edge {rise fall} {
+    set at_output [get_property $output arrival_min_$edge]
+    set at_input [get_property $input arrival_min_$edge]
+    if { [string is double -strict $at_output] && [string is double -strict $at_input]
+         && abs($at_output) < 1e6 && abs($at_input) < 1e6 } {
+      set delay [expr { $at_output - $at_input }]
+      set own [expr { $own eq "" ? $delay : min($own, $delay) }]
+    }
+  }
+  if { $own eq "" || ![string is double -strict $slack] || abs($slack) > 1e6 } {
+    return ""
+  }
+  return [expr { $slack - $own }]
+}
+
+# The register inputs (or ports) that a buffer's output reaches through
+# hold buffers only: buffers that share one of these are not removed in
+# the same batch.
+proc chain_ends { block name } {
+  set ends {}
+  set todo [list $name]
+  while { [llength $todo] > 0 } {
+    set todo [lassign $todo current]
+    set net [[[$block findInst $current] findITerm Y] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set load [[$iterm getInst] getName]
+      if { [string match hold* [lindex [split $load /] end]] && [$iterm getMTerm] ne "NULL"
+           && [[$iterm getMTerm] getName] eq "A" } {
+        lappend todo $load
+      } else {
+        lappend ends "$load/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ends [$bterm getName]
+    }
+  }
+  return $ends
+}
+
+proc unbuffer { block name } {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    return 0
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if { $in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0 } {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+  if { [$in_net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$in_net getWire]
+  }
+  return 1
+}
+
+if { [env_var_exists_and_non_empty ECO_HOLD_TRIM] } {
+  set trim_floor $::env(ECO_HOLD_TRIM)
+  set trimmed 0
+  set kept 0
+  for { set batch 1 } { $batch <= 10 } { incr batch } {
+    set candidates {}
+    set kept 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { ![string match hold* [lindex [split $name /] end]] } {
+        continue
+      }
+      set without [hold_without $name]
+      if { $without eq "" || $without < $trim_floor } {
+        incr kept
+        continue
+      }
+      lappend candidates [list $without $name]
+    }
+    set names {}
+    set used [dict create]
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate without name
+      set ends [chain_ends $block $name]
+      set clash 0
+      foreach end $ends {
+        if { [dict exists $used $end] } {
+          set clash 1
+        }
+      }
+      if { $clash } {
+        continue
+      }
+      foreach end $ends {
+        dict set used $end 1
+      }
+      lappend names $name
+    }
+    if { [llength $names] == 0 } {
+      break
+    }
+    # remove_buffers refuses these (RSZ-0097, "not a buffer, functions as
+    # a feedthrough port buffer, or is constrained", on every hold buffer
+    # of run 22's top), so each is taken out in the database: its loads
+    # move to its input net, whose wire is routed again.
+    set removed 0
+    foreach name $names {
+      incr removed [unbuffer $block $name]
+    }
+    incr trimmed $removed
+    puts "ECO hold trim $batch: $removed of [llength $names] buffers removed, [llength $candidates] passed the test"
+    if { $removed == 0 } {
+      break
+    }
+  }
+  puts "ECO hold trim: $trimmed hold buffers removed, $kept kept"
+  eco_slack "hold trim"
+}
+
 # CLOCK SLEW
 # First round only (ECO_CLOCK_SLEW set). Routed, run 17 read up to 93 ps
 # of slew at the typical corner on 26 of the top's register clock pins
@@ -373,31 +529,28 @@ foreach inst [$block getInsts] {
   if { $output eq "" || $input eq "" || [get_property $output slack_max] >= $setup_margin } {
     continue
   }
-  set path [lindex [find_timing_paths -through $output -path_delay min -scenes fast] 0]
-  set own_delay ""
-  set arrival_in ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if { $pin eq $input } {
-      set arrival_in [get_property $point arrival]
-    } elseif { $pin eq $output && $arrival_in ne "" } {
-      set own_delay [expr { [get_property $point arrival] - $arrival_in }]
-    }
-  }
-  if { $own_delay eq "" } {
+  set without [hold_without $name]
+  if { $without eq "" } {
     continue
   }
-  set without [expr { [get_property $path slack] - $own_delay }]
   puts [format "ECO hold buffer %s: setup %.1f ps, hold %.1f ps, %.1f ps without it" \
-    $name [get_property $output slack_max] [get_property $path slack] $without]
+    $name [get_property $output slack_max] [get_property $output slack_min] $without]
   if { $without >= $hold_floor } {
     lappend removable $name
   }
 }
 if { [llength $removable] > 0 } {
   global_route -start_incremental
-  remove_buffers {*}$removable
-  puts "ECO hold buffers removed: [join $removable {, }]"
+  # remove_buffers refuses hold buffers in this session (RSZ-0097, seen in
+  # the hold trim's trial on run 22), and the line below once said that
+  # they were removed all the same.
+  set removed {}
+  foreach name $removable {
+    if { [unbuffer $block $name] } {
+      lappend removed $name
+    }
+  }
+  puts "ECO hold buffers removed: [join $removed {, }] ([llength $removed] of [llength $removable])"
   set touched [eco_legalize_and_route $block $before]
   eco_estimate $touched
   eco_slack "global route, hold buffers removed"
@@ -414,16 +567,23 @@ if { [llength $removable] > 0 } {
 # beyond the margin, and the estimate is taken again, at most four times.
 set mend_target [expr { [env_var_exists_and_non_empty ECO_HOLD_MEND] ? $::env(ECO_HOLD_MEND) : 5 }]
 for { set pass 1 } { $pass <= 4 } { incr pass } {
+  # The register inputs and the partitions' inputs, by their own hold
+  # slack: run 24's first round crashed in sta (signal 11 in Path::vertex)
+  # reading the endpoints of the paths that find_timing_paths gave here.
   set ends {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max $mend_target] {
-    set end [get_property $path endpoint]
-    if { [get_property $end is_port] } {
+  set inputs [all_registers -data_pins]
+  foreach partition [get_cells -filter "ref_name == output_channel"] {
+    lappend inputs {*}[get_pins -of_objects $partition -filter "direction == input"]
+  }
+  foreach end $inputs {
+    set hold [get_property $end slack_min]
+    if { ![string is double -strict $hold] || $hold >= $mend_target } {
       continue
     }
-    if { [get_property $end slack_max] < $setup_margin + 30 } {
+    set setup [get_property $end slack_max]
+    if { [string is double -strict $setup] && $setup < $setup_margin + 30 } {
       puts [format "ECO hold mend %d: %s keeps %.1f ps of hold, setup %.1f ps leaves no room" \
-        $pass [get_full_name $end] [get_property $path slack] [get_property $end slack_max]]
+        $pass [get_full_name $end] $hold $setup]
       continue
     }
     lappend ends $end
