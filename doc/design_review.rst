@@ -8,8 +8,8 @@ rows S1 to S5 in a second reading of the corrected plan. Rows H1 to H11
 come from closing the seams between the two levels after both were signed
 off alone: flat timing, the partition's budgets in its eight placements,
 the partition's views against its layout, and the tests. Rows H12 to
-H16 come from reading release 1.0 against the specification, and rows P1
-to P9 from a reading of the plan's new pins and modes (scan pins on the
+H16 come from reading release 1.0 against the specification, rows H17 to
+H20 from building release 1.1, and rows P1 to P9 from a reading of the plan's new pins and modes (scan pins on the
 west edge, scan ports at the tester's clock, the mode ``capture``) against
 the specification and against the constraints and scripts that carry them.
 The plan
@@ -500,3 +500,50 @@ yet.
      - The plan names the BIST select's pin register. The pending row goes
        once the build shows no miss.
      - ``check-partition-budgets``
+   * - H17
+     - The ECO stage's first round on release 1.1's build (run 24) stopped
+       with signal 11 in sta (``Path::vertex``) while the hold mend read the
+       endpoints of the paths that ``find_timing_paths`` returned, after the
+       parasitics had been read again over the global-route estimate. The
+       same calls had run on run 22.
+     - high
+     - After the parasitics are read again the ECO reads no path ends:
+       the hold mend takes register and partition inputs by their own hold
+       slack, and the hold buffer test takes the pin's slack and arrivals.
+     - run 24's ECO stage, run again from its first round
+   * - H18
+     - ``remove_buffers`` refuses every hold buffer in the ECO's session
+       (RSZ-0097, "not a buffer, functions as a feedthrough port buffer, or
+       is constrained"), though a plain session removes them, and the ECO's
+       step for hold buffers that cost setup then printed them as removed.
+       That step had not found a buffer to remove in any recorded run.
+     - medium
+     - Buffers are taken out in the database: the loads move to the input
+       net, whose wire is routed again. The line counts what was removed.
+     - the hold trim round on run 22's top (1,677 buffers removed)
+   * - H19
+     - The top kept far more hold buffers than hold needs: on run 22's
+       final top 2,370 of 2,547 passed, one by one, the test that hold
+       without the buffer stays above 5 ps at FF, 1,373 of them with 10 to
+       20 ps to spare. The tree stage repairs hold to 20 ps on placement
+       estimates.
+     - medium
+     - An optional ECO round (``make top-eco-trim``) removes every hold
+       buffer that passes the test at the ECO's margin, in batches of one
+       buffer per endpoint, and repairs, routes and reports as a round
+       does. It is not in the release flow; its trial is recorded with its
+       figures.
+     - ``make top-hold-need``, ``make top-eco-trim`` on run 22
+   * - H20
+     - The tree stage's hold repair stalls on ``scan_in[0]`` into the pixel
+       reset synchronizer's first stage (its ``SI``), at -37.2 ps for
+       several hundred iterations, and keeps 89 buffers for 1,754 endpoints
+       below its 20 ps margin (runs 23 and 24). The synchronizer's leaf
+       buffer sits at the end of a 155 ps-slew wire, 92 ps after the top's
+       reference register, and the scan input's budget counts from that
+       reference.
+     - low
+     - None in the tree stage: the global-route repair meets hold there
+       (+0.002 ps, 11 buffers) and the ECO's rounds repair to their margin
+       on extracted parasitics. The long leaf wire is open.
+     - run 24's stage logs
