@@ -202,6 +202,10 @@ they are present.
 | `PIN_DB=... PIN_LEVEL=top openroad -exit doc/tools/pin_ranges.tcl` | the pin spans and counts by group of a routed database (`PIN_LEVEL=partition` for the partition), for the pin tables of the integration notes |
 | `make doc-figures` | the clock arrival, power, drop and timing figures of the integration notes, from both sign-off runs and one openroad session per corner, with the clock means from the signoff helper's `mean_clock_arrival` |
 | `make top-budget-report` | the flow's view of the partition budgets on the final top (budget arcs in place of the views), one session a corner with the sign-off's parasitics, to be set beside `check-partition-budgets` |
+| `make channel-driver-latency` | the partition's budget reference latency behind the top's pin driver cell, one sta session a corner (part of `channel-views`; the top's repair counts its budgets from it) |
+| `make top-cell-kinds` | the top's placed cells by kind (synthesized logic, scan flops, lockups, tree, port buffers, design repair, setup repair, hold buffers) in each stage's database |
+| `make top-hold-need` | each hold buffer of the final top with the hold slack through it at FF against its own delay, under the flow's SDC with the budgets in place |
+| `make top-eco-trim` | one more ECO round on the final top into the variant `trim`, which first removes the hold buffers that hold does not need (not part of the release flow) |
 | `make capture-paths` | the partition's worst capture slack on the paths that `test_mode` opens (SRAM bypass, registers behind the open clock gates, `scan_en`) |
 | `make formal-de-again`, `make formal-de-again-cases` | k-induction proof that top control mutant 110 changes no output of the raster tracker on rasters that keep the rules, and the case that must fail it |
 | `make bist-results-case` | the top bench with a BIST result bit flipped in the report, which the controller's assertion must stop |
