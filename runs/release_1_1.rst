@@ -1,13 +1,13 @@
-Release 1.1, runs 22 and 23
-===========================
+Release 1.1, runs 22 to 24
+==========================
 
 Release 1.1 closes the two own checks that release 1.0 left failing, puts
 every scan pin back on the west edge, adds the mode ``capture``, and fixes
 two functional faults (review H8 and H11). Run 22 was a trial build of the
 changes: the partition from the RTL and flow of commit ae68804 (which have
 not changed up to its views since), the top from the scripts of commit
-d9b4540 with the RTL of bc8cd06. Run 23 is the release, built from a clean
-checkout with an empty build folder (below).
+d9b4540 with the RTL of bc8cd06. Run 23 was a first build from a clean
+checkout, which did not finish. Run 24 is the release (below).
 
 What changed since run 21
 -------------------------
@@ -127,6 +127,45 @@ and was in detailed routing when this record was written. The run did not
 finish in this session, so release 1.1 is not recorded.
 Earlier starts of the same run were stopped when run 22 showed the faults
 above, each time before the top's ECO stage.
+
+Run 24: the release build
+-------------------------
+
+Run 24 started at 00:57 from a clean clone of commit 168f60e with an empty
+build folder. The commands and the commit each step ran at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Command
+   * - partition to its views
+     - 168f60e
+     - ``make channel-build JOBS=8 NUM_CORES=8``
+   * - the partition's driver files, the top from synthesis through
+       routing, the partition's sign-off
+     - 1bccd10
+     - ``make signoff SIGNOFF_FLAGS=--record JOBS=8 NUM_CORES=8``
+   * - the top's ECO stage, both levels' whole sign-off runs with
+       ``--record``, own checks, scan shift, release check, hand-off and
+       read-back, and the reports below
+     - 4918a29
+     - ``make top-eco``, ``signoff run ... --record`` at each level, then
+       ``make own-checks``, ``scan-shift SCAN_STAGE_DB=6_final``,
+       ``release-check``, ``handoff``, ``handoff-readback``
+
+Commit 1bccd10 added the top's budget reference behind its pin driver
+(below) before the top started; it changed no input of the partition's
+stages, which make therefore kept. The first ECO round then stopped with
+signal 11 in sta (review H17), and ``make signoff`` went on to fail on the
+missing top. Commit 4918a29 fixed the ECO's reads; the ECO stage and every
+step after it ran again from the routed top, whose inputs that commit did
+not change. The partition's sign-off ran a second time beside the ECO
+stage, so that its ``--record`` row belongs to the recorded run; it gave the
+same figures as the first.
+
+@@RUN24@@
 
 One budget, one figure
 ----------------------

@@ -327,6 +327,42 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
 # Then slew and capacitance: routed, run 14's long bus wires between the
 # stations' repeaters (BUFx3) read up to 450 ps of slew at the slow corner,
 # over the SDC's 320 ps, which the router's estimate had not shown.
+# STATION INPUT MEND
+# Only where ECO_STATION_MEND is set (ps). The bus stations' registers
+# capture the frame-buffer inputs on clock leaves that the detailed router
+# moves in every round (it reroutes the trunks beside each change), and
+# run 24's rounds moved the hold miss from one station input to the next:
+# -0.5, -7.1 and -9.6 ps after the first, second and third round, each
+# on a register that the round before had left above its 10 ps margin. On
+# the extracted parasitics at the start of the round, every station
+# register input below ECO_STATION_MEND ps of hold, with setup to spare,
+# gets one buffer at the pin before the repair.
+if { [env_var_exists_and_non_empty ECO_STATION_MEND] } {
+  set station_ends {}
+  foreach end [all_registers -data_pins] {
+    if { ![string match u_bus_station_* [get_full_name $end]] } {
+      continue
+    }
+    set hold [get_property $end slack_min]
+    set setup [get_property $end slack_max]
+    if { ![string is double -strict $hold] || $hold >= $::env(ECO_STATION_MEND) } {
+      continue
+    }
+    if { [string is double -strict $setup] && $setup < 40 } {
+      puts [format "ECO station mend: %s keeps %.1f ps of hold, setup %.1f ps leaves no room" [get_full_name $end] $hold $setup]
+      continue
+    }
+    lappend station_ends $end
+  }
+  foreach end $station_ends {
+    lassign [pin_centre $end] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $end] -load_pins [list $end] \
+      -location [list [ord::dbu_to_microns [expr { round($x) }]] [ord::dbu_to_microns [expr { round($y) }]]] \
+      -buffer_name hold_station -net_name hold_station_net
+  }
+  puts "ECO station mend: [llength $station_ends] station register inputs below $::env(ECO_STATION_MEND) ps get a buffer"
+}
+
 repair_design_helper
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
