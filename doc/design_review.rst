@@ -531,8 +531,11 @@ yet.
      - An optional ECO round (``make top-eco-trim``) removes every hold
        buffer that passes the test at the ECO's margin, in batches of one
        buffer per endpoint, and repairs, routes and reports as a round
-       does. It is not in the release flow; its trial is recorded with its
-       figures.
+       does. On run 22's top it left 1,002 of 2,547 hold buffers, and the
+       top's sign-off timing checks passed ``slack`` (setup +11.3 ps, hold
+       +5.6 ps) but failed ``electrical`` on two partition clock pins
+       (101 ps of slew at SS against 24 ps), not traced. It is not in the
+       release flow. Open.
      - ``make top-hold-need``, ``make top-eco-trim`` on run 22
    * - H20
      - The tree stage's hold repair stalls on ``scan_in[0]`` into the pixel

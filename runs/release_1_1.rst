@@ -302,10 +302,38 @@ FF, partition alone), and the view's output arc drives the top's wire as a
 lumped load; the rest of the 1.4 ps lies there and is not traced further.
 The check is the looser of the two by that much, at hold only.
 
-Hold buffers on the same layout (``make top-hold-need``, FF, the flow's
-SDC, budgets in place of the views' outputs): of 2,547 hold buffers, 177
-are needed one by one (the hold slack through the buffer is not above its
-own delay plus 5 ps), and 2,370 would each leave more; 1,373 of them
-10 to 20 ps more, which matches the 20 ps hold margin that the top's
-repair keeps after the clock tree on placement estimates. Removing several
-of one chain takes the sum of their delays, so 2,370 is an upper bound.
+Hold buffers
+------------
+
+On run 22's final top (after its extra ECO round), ``make top-hold-need``
+(FF, the flow's SDC, the budgets in place of the views' outputs) found
+2,547 hold buffers, of which 177 are needed one by one: the hold slack
+through the buffer is not above its own delay plus 5 ps. The other 2,370
+would each leave more, 1,373 of them 10 to 20 ps more, which matches the
+20 ps margin to which the tree stage repairs hold on placement estimates.
+Removing several of one chain takes the sum of their delays, so 2,370 is an
+upper bound.
+
+A trial ECO round on that top (``make top-eco-trim``, variant ``trim``,
+commit 4918a29's script run on run 22's database) removed every hold
+buffer that passed the test at the ECO's 10 ps margin, one buffer per
+chain of endpoints a batch, and then repaired, routed and reported as a
+round does::
+
+    ECO hold trim 1: 1713 of 1815 buffers removed, 2147 passed the test
+    ECO hold trim 2: 12 of 12 buffers removed, 13 passed the test
+    ECO hold trim: 1725 hold buffers removed, 822 kept
+    ECO hold trim fast hold: worst -30.4 ps, total -289.8 ps over 26 endpoints
+    ECO after fast hold: worst 5.6 ps, total 0.0 ps over 0 endpoints
+    ECO after, through the views slow setup: worst 11.3 ps, total 0.0 ps over 0 endpoints
+
+The round put 180 buffers back, so the top kept 1,002 hold buffers where it
+had 2,547, and 13,539 placed cells where it had 15,084 (``make
+top-cell-kinds``). The top's sign-off checks of timing on it (``signoff run
+--only parasitics,corners,slack,electrical,clocks``) passed ``slack``
+(setup +11.3 ps, hold +5.6 ps), ``clocks``, ``corners`` and ``parasitics``,
+and failed ``electrical``: the clock pins of ``u_channel2`` and
+``u_channel6`` read 101 ps of slew at SS against the views' 24 ps. That
+cause is not traced, and the trim is not in the release flow. The first
+trim session showed that ``remove_buffers`` refuses hold buffers in the
+ECO's session (review H18), so buffers are taken out in the database.
