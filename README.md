@@ -14,36 +14,22 @@ the die on its own clock. It is built in ASAP7 with OpenROAD-flow-scripts.
 
 ## Status
 
-Release 1.0 (commit 3cc9756, run 21, `runs/release_1_0.rst`) is the last
-recorded release. Both levels passed the `signoff` command there, with the
-release bars too, and its figures stand in the table below. The design is
-not signed off.
+Release 1.1 is commit 8d19817, run 24 (`runs/release_1_1.rst`), built from
+a clean checkout with an empty build folder. Its stages ran at the commits
+that the record names: the partition at 168f60e, the top through routing at
+1bccd10, the first three ECO rounds at 4918a29 and the fourth round and
+everything after it at 8d19817. The commits between them changed no input
+of a stage that had already run, but for the ECO script, whose later
+changes (the fourth round's station mend and the optional hold trim) act
+only where their variables are set, which rounds 1 to 3 do not set.
+@@VERDICT@@
 
-Release 1.1 is not yet recorded. Its design, constraints and flow are those
-of commit 6ed3700 and later: every scan pin on the west edge, scan ports
-timed at the tester's clock only, the mode `capture` at both levels, views
-written at the clock slew that the top promises, budget arcs no longer
-derated twice, two periods of setup on the paths from the partitions' BIST
-results, a three-round ECO stage with a hold mend, and the RTL fixes of
-review H8 and H11. Its build from a clean checkout (run 23) signed off the
-partition (SIGNOFF PASS) and had taken the top to detailed routing when
-this record was written, and it did not finish. What the
-trial build of these changes (run 22) showed, and how each fault it found
-was fixed before run 23, is in `runs/release_1_1.rst`.
-
-The two own checks that failed on release 1.0 stand in `signoff/pending`
-until the release build shows them passing:
-
-- `partition_budgets`: release 1.0's miss (-15.3 ps on
-  `u_channel7/scan_out[3]`) came from a pixel-clock budget on the scan
-  ports, which have no such budget now. On run 22 the check passed in
-  `func` and `shift` (`mbist` was not run), with the scan pins judged in
-  `shift`.
-- `flat_timing`: on run 22's layout the views written at the promised slew
-  read at most -2.2 ps more setup slack than flat timing, where run 21's
-  views read 4.1 ps (H9). The flat run itself failed hold at FF by -5.4 ps
-  on `fb_in_data[274]` after two ECO rounds; a further round with the hold
-  mend read +9.8 ps on the ECO's own extraction.
+Release 1.1 puts every scan pin on the west edge, times the scan ports at
+the tester's clock only, adds the mode `capture` at both levels, writes the
+partition's views at the clock slew that the top promises, counts the top's
+partition budgets from the input of each clock pin's driver, fixes the RTL
+faults of review H8 and H11, and has a four-round ECO stage. Release 1.0
+(commit 3cc9756, run 21, `runs/release_1_0.rst`) is the release before it.
 
 The figures below are release 1.0's, on the RTL before the fixes of H8 and
 H11, with the partitions' scan pins still at the north and south edges.
