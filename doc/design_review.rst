@@ -540,8 +540,9 @@ yet.
    * - H20
      - The tree stage's hold repair stalls on ``scan_in[0]`` into the pixel
        reset synchronizer's first stage (its ``SI``), at -37.2 ps for
-       several hundred iterations, and keeps 89 buffers for 1,754 endpoints
-       below its 20 ps margin (runs 23 and 24). The synchronizer's leaf
+       several hundred iterations, and ends with that endpoint at -12.5 ps
+       (runs 23 and 24). Its log says 89 hold buffers were inserted, but
+       the stage's database holds 2,146 (``make top-cell-kinds``). The synchronizer's leaf
        buffer sits at the end of a 155 ps-slew wire, 92 ps after the top's
        reference register, and the scan input's budget counts from that
        reference.

@@ -340,6 +340,30 @@ is that of the propagated tree with extracted parasitics.
      - 3,293
      - 51.8%
      - release_1_1
+   * - 24
+     - partition
+     - 3,375 in chains
+     - 131.7 x 131.8
+     - release 1.1 from a clean checkout; SIGNOFF PASS with ``--record``
+     - +50.9 at sign-off
+     - 0
+     - +3.8 at sign-off
+     - 0 DRC
+     - 3,293
+     - 51.8%
+     - release_1_1
+   * - 24
+     - top
+     - 1,937 register clock pins
+     - 575.3 x 328.3
+     - release 1.1, four-round ECO stage; SIGNOFF PASS with ``--record``
+     - +14.1 after the ECO and at sign-off
+     - 0
+     - +4.9 after the ECO, +5.1 at sign-off
+     - 0 DRC
+     - 2,185
+     - (not a target)
+     - release_1_1
 
 Run 3 is the partition from which the top's abstract was written for run 5.
 Run 4 used the abstract of run 2, and had floating supply pins on the
@@ -398,6 +422,8 @@ layout is ``top_route.png``.
 
 Run 22 is the trial build of release 1.1's changes, stopped after the top's
 ECO stage and the checks that it needed (``release_1_1``). Its partition
-is run 21's layout again, built from the same RTL and flow. Run 23 is the
+is run 21's layout again, built from the same RTL and flow. Run 23 was a
 build of release 1.1 from a clean checkout; its partition signed off, and
-its top was in detailed routing when the session's record was written.
+its top did not finish. Run 24 is release 1.1, both levels from a clean
+checkout with an empty build folder (``release_1_1``). Its layout is
+``top_route.png``.

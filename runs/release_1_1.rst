@@ -165,7 +165,163 @@ not change. The partition's sign-off ran a second time beside the ECO
 stage, so that its ``--record`` row belongs to the recorded run; it gave the
 same figures as the first.
 
-@@RUN24@@
+The ECO stage's rounds, each from the extracted parasitics of the round
+before (the first from the routed top), in the lines that each round logs::
+
+    eco1  before: setup -25.0 ps, hold -23.5 ps over 42 endpoints
+          337 hold buffers, hold mend 61 + 2      after: setup +5.4 ps, hold -0.5 ps
+    eco2  27 hold buffers, hold mend 5 + 2        after: setup +14.1 ps, hold -7.1 ps
+    eco3  5 hold buffers, hold mend 5 + 5 + 4 + 3 after: setup +14.1 ps, hold -9.6 ps
+    eco   station mend 67, 16 hold buffers,
+          hold mend 4                             after: setup +14.1 ps, hold +4.9 ps
+
+Rounds 2 and 3 each met hold on the global-route estimate and left one bus
+station input below zero after detailed routing and extraction, a
+different one each time (``out_data[206]``, then ``out_data[192]``, whose
+data path had not changed: its clock leaf came later). The detailed router
+reroutes the clock leaves beside each change, so the fourth round, added at
+commit f0f3a50, first gives each station register input below 20 ps of
+extracted hold one buffer at its pin (67 of them), and then repairs as the
+others do.
+
+The top's whole sign-off run on the fourth round's database::
+
+    figures: ... synth_cells=9540 die_area_um2=1.9084e+05 ... cell_area_um2=2184.8
+             wire_length_um=3.6297e+05 power_mw=243.06 period_ns=0.8417 setup_slack_ns=0.014114
+             hold_slack_ns=0.005092 timed_endpoints=22332 exceptions=29 excepted_endpoints=398
+             max_delays_ns=11.842 multicycles=3 latency_spread_between_runs=0
+    SIGNOFF PASS splitter_core: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and the partition's, run again beside the ECO stage with ``--record``::
+
+    figures: ... synth_cells=21971 ... cell_area_um2=3292.8 ... power_mw=28.395 period_ns=0.8417
+             setup_slack_ns=0.050859 hold_slack_ns=0.003769 timed_endpoints=32914 exceptions=16
+             excepted_endpoints=32 max_delays_ns=10
+    SIGNOFF PASS output_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Release 1.1 (run 24) beside release 1.0 (run 21)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - top setup, SS, every mode
+     - +17.7 ps
+     - +14.1 ps (``u_mbist/macro[1]`` into ``u_mbist/address_this[3]``)
+   * - top hold, FF, every mode
+     - +9.7 ps
+     - +5.1 ps (``fb_in_data[141]`` into ``u_bus_station_west``)
+   * - partition setup and hold
+     - +50.9 ps, +3.8 ps
+     - +50.9 ps, +3.8 ps (the same layout, from the same inputs)
+   * - top placed cells
+     - 15,577
+     - 15,265
+   * - top port skew (pix_clk, bus_clk)
+     - 22.3 ps
+     - 19.7 ps, 15.6 ps
+   * - top register clock-pin slew, TT
+     - 51.4 ps
+     - 39.5 ps
+   * - partition clock pins' slew, SS/TT/FF (views: 24/18/15 ps)
+     - (not limited)
+     - 20.7/15.4/12.8 ps
+   * - top static drop, VDD/VSS
+     - 1.401%/1.263%
+     - 1.401%/1.248%
+   * - top power (workload, TT)
+     - 243.0 mW
+     - 243.1 mW, 227.2 mW of it in the SRAMs
+   * - DRC, both levels
+     - 0
+     - 0
+
+Cells by kind
+~~~~~~~~~~~~~
+
+The top's placed cells in each stage's database (``make top-cell-kinds``,
+from the names that synthesis and each step give the cells they add; taps
+and fill not counted, the eight partitions not counted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - after the tree
+     - after global route
+     - eco1
+     - eco2
+     - eco3
+     - eco (final)
+   * - synthesized logic and plain flops
+     - 6,412
+     - 6,412
+     - 6,412
+     - 6,412
+     - 6,412
+     - 6,412
+   * - scan flops
+     - 1,933
+     - 1,933
+     - 1,933
+     - 1,933
+     - 1,933
+     - 1,933
+   * - lockup latches
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+   * - clock tree (with the pin drivers and long-wire clock buffers)
+     - 390
+     - 390
+     - 395
+     - 395
+     - 395
+     - 395
+   * - port buffers
+     - 521
+     - 521
+     - 521
+     - 521
+     - 521
+     - 521
+   * - design repair (slew, capacitance, long wires)
+     - 3,190
+     - 3,252
+     - 3,289
+     - 3,290
+     - 3,290
+     - 3,290
+   * - setup repair
+     - 1
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+   * - hold buffers
+     - 2,146
+     - 2,157
+     - 2,557
+     - 2,591
+     - 2,613
+     - 2,700
+   * - placed
+     - 14,597
+     - 14,679
+     - 15,121
+     - 15,156
+     - 15,178
+     - 15,265
+
+The ECO stage added 543 hold buffers to the 2,157 of the tree and global
+route stages; the first round 400 of them, after the ECO's clock buffers
+moved the leaves of the high-slew groups.
+
+@@OWNCHECKS@@
 
 One budget, one figure
 ----------------------

@@ -31,31 +31,31 @@ partition budgets from the input of each clock pin's driver, fixes the RTL
 faults of review H8 and H11, and has a four-round ECO stage. Release 1.0
 (commit 3cc9756, run 21, `runs/release_1_0.rst`) is the release before it.
 
-The figures below are release 1.0's, on the RTL before the fixes of H8 and
-H11, with the partitions' scan pins still at the north and south edges.
-SRAM figures rest on the SRAM's typical-only view with a 10% derate, and
-the top's figures on the partition's timing views, so both are estimates.
-Flat timing of both levels is the own check `check-flat-timing`.
+The figures below are release 1.1's (run 24). SRAM figures rest on the
+SRAM's typical-only view with a 10% derate, and the top's figures on the
+partition's timing views, so both are estimates. Flat timing of both levels
+is the own check `check-flat-timing`. Release 1.0's figures stand in
+`runs/release_1_0.rst` (top: setup +17.7 ps, hold +9.7 ps).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Pixel clock 841.7 ps, SS with 5% OCV and 3% setup uncertainty, hold also at FF, every mode | partition: setup +50.9 ps, hold +3.8 ps, all modes and corners | run 21, sign-off |
-| | top: setup +17.7 ps, hold +9.7 ps (FF), all modes and corners | run 21, sign-off |
-| | flat, both levels: setup +17.7 ps, hold +3.8 ps at worst over every path, every register clocked; through the views at most 1.0 ps more hold slack at FF and 4.4 ps more setup slack at SS than flat (open) | run 21, own check `check-flat-timing` |
-| Partition port budgets hold in all eight placements | not met: one setup miss at SS, -15.3 ps on `u_channel7/scan_out[3]`; hold met at FF (open) | run 21, own check `check-partition-budgets` |
-| One pixel per cycle on every output | 1.000 pixels per active input pixel, lowest of the eight outputs | bench `workload`, run 21 sign-off |
+| Pixel clock 841.7 ps, SS with 5% OCV and 3% setup uncertainty, hold also at FF, every mode | partition: setup +50.9 ps, hold +3.8 ps, all modes and corners | run 24, sign-off |
+| | top: setup +14.1 ps, hold +5.1 ps (FF, `fb_in_data[141]`), all modes and corners | run 24, sign-off |
+| | flat, both levels: setup +14.1 ps, hold +3.8 ps at worst over every path and mode, every register clocked; through the views at most -2.3 ps more setup slack at SS and 0.8 ps more hold slack at FF than flat (PASS) | run 24, own check `check-flat-timing` |
+| Partition port budgets hold in all eight placements | @@BUDGETS@@ | run 24, own check `check-partition-budgets` |
+| One pixel per cycle on every output | 1.000 pixels per active input pixel, lowest of the eight outputs | bench `workload`, run 24 sign-off |
 | Latency at most one line plus 28 cycles, identical on every output and mode | 26 cycles beyond the line on every output, format and run; spread 0 | every latency run of the bench |
-| BIST of all 32 SRAMs in under 3,000 cycles, report on the status stream | 2,597 cycles from `mbist_en` to the first report word; reports checked with one and with 32 corrupted bits on the RTL, and with none and one on the assembled final netlists | bench `bist_rerun`, `bist_fault`; own check `bist-netlist` (run 21) |
-| Functional SRAM paths at least 40 ps of setup slack | into the pins +447.6 ps, read data +466.5 ps | run 21, own check `check-sram-slack` |
-| Partition utilization 52% | 51.8% routed | run 21, sign-off |
-| Channels at most 12 um | 10.04 um | run 21, floorplan check |
-| SLVT at most 25% of cells | partition 0.3% of 23,577 cells; top 2.0% of 15,577 | run 21, own check `check-slvt` |
-| Static IR drop 0.5% in the partition, 1.5% in the top | partition 0.354% (VDD); top 1.401% (VDD) and 1.263% (VSS) with bumps 40 um apart | run 21, sign-off |
-| Four scan chains per level within 10% | partition 843/844/844/844 flops; top 484/483/482/484 with lockup latches; all 36 chains flushed on the final netlists, every partition chain inside the top's netlist | run 21, `make scan-shift SCAN_STAGE_DB=6_final` |
-| Port registers near the mean clock arrival | top port skew 22.3 ps (limit 42.1 ps for pix_clk, 50 ps for bus_clk); partition 22.7 ps | run 21, sign-off |
-| Register clock-pin slew at most 60 ps (TT) | top 51.4 ps, partition 35.5 ps | run 21, sign-off |
-| Layers: partition M1 to M6; top signals to M7, M8/M9 power | partition routed on M2 to M6; top signals on M2 to M7, 0 DRC at both levels | run 21, sign-off |
-| Partition about 23,000 cells | 21,971 synthesized, 23,577 placed with tree and hold buffers (taps not counted), `COEF_WIDTH` 14 | run 21, sign-off |
+| BIST of all 32 SRAMs in under 3,000 cycles, report on the status stream | 2,597 cycles from `mbist_en` to the first report word; reports checked with one and with 32 corrupted bits on the RTL@@BIST@@ | bench `bist_rerun`, `bist_fault`; own check `bist-netlist` (run 24) |
+| Functional SRAM paths at least 40 ps of setup slack | into the pins +447.6 ps, read data +466.5 ps | run 24, own check `check-sram-slack` |
+| Partition utilization 52% | 51.8% routed | run 24, sign-off |
+| Channels at most 12 um | 10.04 um | run 24, floorplan check |
+| SLVT at most 25% of cells | partition 0.3% of 23,577 cells; top 0.9% of 15,265 | run 24, own check `check-slvt` |
+| Static IR drop 0.5% in the partition, 1.5% in the top | partition 0.354% (VDD); top 1.401% (VDD) and 1.248% (VSS) with bumps 40 um apart | run 24, sign-off |
+| Four scan chains per level within 10% | @@SCAN@@ | run 24, `make scan-shift SCAN_STAGE_DB=6_final` |
+| Port registers near the mean clock arrival | top port skew 19.7 ps for pix_clk (limit 42.1 ps), 15.6 ps for bus_clk (limit 50 ps); partition 10.1 ps | run 24, sign-off |
+| Register clock-pin slew at most 60 ps (TT) | top 39.5 ps, partition 35.5 ps; partition clock pins 20.7, 15.4 and 12.8 ps at SS, TT and FF against the views' 24, 18 and 15 ps | run 24, sign-off |
+| Layers: partition M1 to M6; top signals to M7, M8/M9 power | partition routed on M2 to M6; top signals on M2 to M7, 0 DRC at both levels | run 24, sign-off |
+| Partition about 23,000 cells | 21,971 synthesized, 23,577 placed with tree and hold buffers (taps not counted), `COEF_WIDTH` 14; top 15,265 placed | run 24, sign-off |
 
 RTL freeze: the RTL was frozen at commit 0eb002b, and the outlines that
 follow from it are derived in `doc/plan.rst` (section Outlines at RTL
@@ -71,7 +71,7 @@ the BIST controller.
 
 Closed:
 
-- Specification, review table (R1 to R13, S1 to S5, H1 to H16, P1 to P9),
+- Specification, review table (R1 to R13, S1 to S5, H1 to H20, P1 to P9),
   reference model and RTL; the top-level bench (12 runs, among them
   `raster_full_de` and `bist_abort_early`, which failed before the RTL
   fixes of H11 and H8) and a partition bench (6 runs), both passing in
@@ -87,31 +87,42 @@ Closed:
   assertion in the BIST controller.
 - Every pin on the specification's side: inputs, scan, test, clocks and
   resets west, status and bus output east, each `tx` group at its
-  partition's edge; the floorplan check holds these sides on run 22's
-  placement and fails on release 1.0's (case
-  `top_floorplan_scan_over_partitions`).
+  partition's edge; the floorplan check holds these sides and fails on
+  release 1.0's placement (case `top_floorplan_scan_over_partitions`).
 - The partition's views written at the clock slew that the top promises at
-  the partition's clock pin, so they read no more setup slack than flat
-  timing (H9, shown on run 22's layout); the flow's budget arcs no longer
-  derated twice (H15).
+  the partition's clock pin (H9); the flow's budget arcs no longer derated
+  twice (H15).
+- One budget, one figure: the flow counts each partition's budget
+  reference from its clock pin driver's input, with the latency measured
+  behind that driver cell, because the view's lumped clock pin had put the
+  reference 4.4 ps late (traced stage by stage on run 22). On run 22's
+  layout the flow's five worst outputs then read 35.9 to 36.9 ps against
+  the check's 36.0 ps at the worst, and the reference 675.5 ps against
+  675.7 ps in flat timing (`runs/release_1_1.rst`).@@BUDGETREPORT@@
 - The flow of both levels to GDS; sign-off of each level by the `signoff`
-  command, with the release bars, on release 1.0.
+  command on release 1.1 (run 24), @@RELEASEBARS@@
 
 Open and weak points:
 
-- Release 1.1 is not built to the end (above). On it, both levels' whole
-  sign-off runs, every own check, the scan shift, the BIST on the assembled
-  netlists, the hand-off and its read-back, `make own-check-cases` and the
-  hand-off read-back cases are still to run. The top's three-round ECO
-  stage and its hold mend were tried only as a third round on run 22.
-- The flow's budget figures and `check-partition-budgets` agree in required
-  time within 0.1 ps (run 22), but still differ by about 4.8 ps on the
-  worst outputs, the flow being the more pessimistic. The reference
-  register's latency inside the partition reads 223.6 ps alone and 219.2 ps
-  in place; the promised clock edge explains about 0.9 ps of it and the
-  choice of register 0.5 ps, and the rest is not traced. The ECO's hold
-  buffers and the top's cells by kind are not yet counted on a release
-  build.
+@@OPEN_RELEASE@@
+- Hold at the partition outputs is where the two measures still differ:
+  on run 22 the flow read 10.4 ps at FF on `u_channel2/mbist_result_addr[2]`
+  and the check 11.8 ps. The check counts output margins at the
+  partition's driver beside the pin, which leaves out the partition's own
+  wire to the pin (0.7 ps there), and the view drives the top's wire as a
+  lumped load; the rest is not traced.
+- The top keeps more hold buffers than hold needs. On run 22, 2,370 of
+  2,547 hold buffers each passed the test that hold without them stays
+  above 5 ps. An optional trim round (`make top-eco-trim`) left 1,002 on
+  run 22's top with slack passing at sign-off, but electrical failed on two
+  partition clock pins (101 ps of slew), not traced; the trim is not in the
+  release flow (H19).@@HOLDNEED@@
+- Each ECO round moved a hold miss from one bus station input to another
+  (-0.5, -7.1 and -9.6 ps after rounds 1 to 3 on run 24), as the router
+  rerouted the stations' clock leaves; the fourth round buffers every
+  station input below 20 ps first. The tree stage's hold repair stalls on
+  the pixel reset synchronizer's scan input (H20), and its leaf buffer sits
+  at the end of a 155 ps-slew wire.
 - The partition's views carry no arc for `scan_en`, since they are written
   with it held at 0, so the top's capture run times `scan_en` only to the
   partition pins; the flat check and the partition's own capture run time
@@ -119,9 +130,6 @@ Open and weak points:
 - In `capture` the BIST select registers are timed with either value,
   because they are scan cells; the patterns must load them with 0, which
   no check verifies.
-- The ECO's hold repair times the nets of its new buffers by wire load. The
-  hold mend on the global-route estimate covers what it leaves, tried so
-  far only as one extra round on run 22's database.
 - Partition mutants 18 (reported equivalent by an ABC equivalence run on
   the matrix that is not committed), 90 and 100 (encoder clock-gate
   enables) and 109 (a reset that only clears state within three cycles)
@@ -177,7 +185,7 @@ they are present.
 | `make ci-flow` | the partition through global placement, with its constraint, macro and supply checks and the floorplan check |
 | `make early` | `signoff run --early` on both levels |
 | `make channel-synth`, `channel-place`, `channel-abstract`, `top-synth`, `top-place`, ... | flow stages (`flow/Makefile.flow`) |
-| `make top-eco` | the top's ECO stage on its routed database, in three rounds (variants `eco1`, `eco2` and `eco`): grid via spacing, high-slew clock groups split and buffered (first round), slew, hold and setup repair (10 ps setup margin), a hold mend on the global-route estimate, reroute, fill, final report and GDS |
+| `make top-eco` | the top's ECO stage on its routed database, in four rounds (variants `eco1`, `eco2`, `eco3` and `eco`): grid via spacing, high-slew clock groups split and buffered (first round), a buffer at each bus station input below 20 ps of hold (last round), slew, hold and setup repair (10 ps setup margin), a hold mend on the global-route estimate, reroute, fill, final report and GDS |
 | `make signoff` | both levels from a clean checkout to GDS (the top through its ECO stage), `signoff run` on each (the partition's beside the top's flow; `SIGNOFF_FLAGS=--record` for a release), the own checks and the scan shift simulation on the final netlists |
 | `make release-check` | `signoff run --release` on both levels side by side, each into its own folder |
 | `make own-checks` | the project's own checks (`runs/own_checks.rst`): SLVT share, SRAM path slack, flat timing across both levels with the views compared against it, partition budgets in all eight placements, the views against the routed partition, the BIST select timed flat, four-state simulation of RTL and netlists, floorplan targets on the routed databases, BIST on the assembled final netlists |
