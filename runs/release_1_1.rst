@@ -447,6 +447,58 @@ run 22's partition):
      - 675.5 ps
      - 675.7 ps (same register in place), 675.2 ps (the check's own pick)
 
+On release 1.1's own build (run 24), whose top was repaired with this
+model, ``make top-budget-report`` beside ``check-partition-budgets`` (both
+with the sign-off parasitics and ``func.sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Flow
+     - ``check-partition-budgets``
+   * - ``u_channel1/vout_data[26]``, setup at SS
+     - 31.4 ps
+     - 31.4 ps
+   * - ``u_channel1/vout_data[20]``
+     - 32.1 ps
+     - 32.1 ps
+   * - ``u_channel1/vout_data[19]``
+     - 32.3 ps
+     - 32.3 ps
+   * - ``u_channel1/vout_data[17]``
+     - 32.3 ps
+     - 32.3 ps
+   * - ``u_channel1/vout_data[27]``
+     - 32.5 ps
+     - 32.4 ps
+   * - reference of ``u_channel1``, late
+     - 660.9 ps
+     - 660.7 ps (the check's own pick)
+   * - ``u_channel2/mbist_result_addr[2]``, hold at FF
+     - 11.1 ps
+     - 12.3 ps
+   * - ``u_channel6/mbist_result_addr[6]``
+     - 13.2 ps
+     - 14.5 ps
+   * - ``u_channel6/mbist_result_addr[22]``
+     - 13.7 ps
+     - 14.8 ps
+   * - ``u_channel2/mbist_result_addr[23]``
+     - 14.0 ps
+     - 14.6 ps
+   * - ``u_channel2/mbist_result_addr[10]``
+     - 14.4 ps
+     - 15.2 ps
+   * - reference of ``u_channel2``, early
+     - 362.1 ps
+     - 362.1 ps
+
+The five worst setup outputs agree within 0.1 ps. The five worst hold
+outputs, which are the five worst budget paths of the build, differ by 0.6
+to 1.3 ps with the references equal, so three of them miss the 1 ps aim.
+That difference lies on the output side, as on run 22 (below).
+
 At FF the flow's early reference of ``u_channel2`` now reads 377.4 ps, the
 check's figure, where the budget file alone had given it 2.4 ps later: the
 old model had been optimistic for hold at the partition outputs by that

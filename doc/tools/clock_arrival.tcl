@@ -139,7 +139,8 @@ set register_rows {}
 foreach clock {pix_clk bus_clk} {
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if { [get_name [get_property $pin instance]] ni $blocks } {
+    # openroad's pins have no instance property; the method serves
+    if { [get_name [$pin instance]] ni $blocks } {
       incr count
     }
   }

@@ -10,7 +10,7 @@ the raster, parses configuration packets, runs a shared March C- BIST of all
 32 SRAMs, returns status and carries the DRAM controller's 288-bit bus across
 the die on its own clock. It is built in ASAP7 with OpenROAD-flow-scripts.
 
-![Top level after its ECO stage, run 21: eight partitions around the spine](runs/top_route.png)
+![Top level after its ECO stage, run 24 (release 1.1): eight partitions around the spine](runs/top_route.png)
 
 ## Status
 
@@ -22,7 +22,15 @@ everything after it at 8d19817. The commits between them changed no input
 of a stage that had already run, but for the ECO script, whose later
 changes (the fourth round's station mend and the optional hold trim) act
 only where their variables are set, which rounds 1 to 3 do not set.
-@@VERDICT@@
+Both levels' whole `signoff` runs ended in
+SIGNOFF PASS, recorded with `--record` in `runs/signoff.csv`, and every own
+check passed on it (below). The release bars (`make release-check`) were
+not all met: the partition's `signoff run --release` failed `mutants`, as
+the top-level bench caught 25 of the 30 drawn mutants (83.3%, at least
+85%), and the top's release run failed only `levels` for that reason. So
+release 1.1 is signed off by the `signoff` command at both levels, but not
+at the release bars, and the pending row `release_mutants` says what is
+missing.
 
 Release 1.1 puts every scan pin on the west edge, times the scan ports at
 the tester's clock only, adds the mode `capture` at both levels, writes the
@@ -42,10 +50,10 @@ is the own check `check-flat-timing`. Release 1.0's figures stand in
 | Pixel clock 841.7 ps, SS with 5% OCV and 3% setup uncertainty, hold also at FF, every mode | partition: setup +50.9 ps, hold +3.8 ps, all modes and corners | run 24, sign-off |
 | | top: setup +14.1 ps, hold +5.1 ps (FF, `fb_in_data[141]`), all modes and corners | run 24, sign-off |
 | | flat, both levels: setup +14.1 ps, hold +3.8 ps at worst over every path and mode, every register clocked; through the views at most -2.3 ps more setup slack at SS and 0.8 ps more hold slack at FF than flat (PASS) | run 24, own check `check-flat-timing` |
-| Partition port budgets hold in all eight placements | @@BUDGETS@@ | run 24, own check `check-partition-budgets` |
+| Partition port budgets hold in all eight placements | met in func, mbist and shift: worst setup margin 31.4 ps at SS (`u_channel1/vout_data[26]`), worst hold margin 12.3 ps at FF (`u_channel2/mbist_result_addr[2]`), scan pins judged in shift (PASS) | run 24, own check `check-partition-budgets` |
 | One pixel per cycle on every output | 1.000 pixels per active input pixel, lowest of the eight outputs | bench `workload`, run 24 sign-off |
 | Latency at most one line plus 28 cycles, identical on every output and mode | 26 cycles beyond the line on every output, format and run; spread 0 | every latency run of the bench |
-| BIST of all 32 SRAMs in under 3,000 cycles, report on the status stream | 2,597 cycles from `mbist_en` to the first report word; reports checked with one and with 32 corrupted bits on the RTL@@BIST@@ | bench `bist_rerun`, `bist_fault`; own check `bist-netlist` (run 24) |
+| BIST of all 32 SRAMs in under 3,000 cycles, report on the status stream | 2,597 cycles from `mbist_en` to the first report word; reports checked with one and with 32 corrupted bits on the RTL, and with none and one on the assembled final netlists (0 of 32 words differ) | bench `bist_rerun`, `bist_fault`; own check `bist-netlist` (run 24) |
 | Functional SRAM paths at least 40 ps of setup slack | into the pins +447.6 ps, read data +466.5 ps | run 24, own check `check-sram-slack` |
 | Partition utilization 52% | 51.8% routed | run 24, sign-off |
 | Channels at most 12 um | 10.04 um | run 24, floorplan check |
@@ -98,18 +106,31 @@ Closed:
   reference 4.4 ps late (traced stage by stage on run 22). On run 22's
   layout the flow's five worst outputs then read 35.9 to 36.9 ps against
   the check's 36.0 ps at the worst, and the reference 675.5 ps against
-  675.7 ps in flat timing (`runs/release_1_1.rst`).@@BUDGETREPORT@@
+  675.7 ps in flat timing (`runs/release_1_1.rst`). On release 1.1's build
+  the flow and the check read the five worst setup outputs
+  (`u_channel1/vout_data`) within 0.1 ps of each other: 31.4 to 32.5 ps
+  against 31.4 to 32.4 ps.
 - The flow of both levels to GDS; sign-off of each level by the `signoff`
-  command on release 1.1 (run 24), @@RELEASEBARS@@
+  command on release 1.1 (run 24), SIGNOFF PASS at both; `check-flat-timing`
+  and `check-partition-budgets` pass on it in every mode they judge, and
+  their pending rows are gone.
 
 Open and weak points:
 
-@@OPEN_RELEASE@@
-- Hold at the partition outputs is where the two measures still differ:
-  on run 22 the flow read 10.4 ps at FF on `u_channel2/mbist_result_addr[2]`
-  and the check 11.8 ps. The check counts output margins at the
-  partition's driver beside the pin, which leaves out the partition's own
-  wire to the pin (0.7 ps there), and the view drives the top's wire as a
+- Release bars: the partition's `signoff run --release` fails `mutants`
+  (25 of 30 caught by the top-level bench, at least 85%), and with it the
+  top's `levels`. Survivors 6, 8, 11 and 24 are caught by the partition
+  bench, 18 by neither. Release 1.0's release run met this bar; the top
+  bench's runs were reshaped since (commit 0dca363). A top-bench run that
+  resets after a failing BIST and checks the result is the next step
+  (`signoff/pending`, row `release_mutants`).
+- One budget, one figure holds for setup, not for hold: on release 1.1's
+  build the five worst hold outputs (the five worst budget paths) read
+  11.1 to 14.4 ps in the flow and 12.3 to 15.2 ps in the check, with equal
+  references, 0.6 to 1.3 ps apart, so three of them miss the 1 ps aim. The
+  check counts output margins at the partition's driver beside the pin,
+  which leaves out the partition's own wire to the pin (0.7 ps on
+  `mbist_result_addr[2]` at FF), and the view drives the top's wire as a
   lumped load; the rest is not traced.
 - The top keeps more hold buffers than hold needs. On run 22, 2,370 of
   2,547 hold buffers each passed the test that hold without them stays
