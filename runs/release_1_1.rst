@@ -147,13 +147,26 @@ build folder. The commands and the commit each step ran at:
        routing, the partition's sign-off
      - 1bccd10
      - ``make signoff SIGNOFF_FLAGS=--record JOBS=8 NUM_CORES=8``
-   * - the top's ECO stage, both levels' whole sign-off runs with
-       ``--record``, own checks, scan shift, release check, hand-off and
-       read-back, and the reports below
+   * - the top's ECO rounds 1 to 3 (variants ``eco1``, ``eco2`` and
+       ``eco``, the last renamed ``eco3`` afterwards), the partition's
+       sign-off run again with ``--record``
      - 4918a29
-     - ``make top-eco``, ``signoff run ... --record`` at each level, then
-       ``make own-checks``, ``scan-shift SCAN_STAGE_DB=6_final``,
-       ``release-check``, ``handoff``, ``handoff-readback``
+     - ``make top-eco``; ``signoff run signoff/output_channel.toml -j 6
+       --record``
+   * - the fourth ECO round (``eco``), the top's whole sign-off run with
+       ``--record``, own checks, scan shift, release check, hand-off,
+       read-back and their cases, and the reports below
+     - 8d19817
+     - the fourth round's two commands of ``make top-eco``; ``signoff run
+       signoff/splitter_core.toml -j 8 --record``; ``make own-checks``,
+       ``scan-shift SCAN_STAGE_DB=6_final``, ``own-check-cases``,
+       ``release-check``, ``handoff``, ``handoff-readback``,
+       ``handoff-readback-cases``, ``top-budget-report``,
+       ``capture-paths``, ``doc-tables``, ``top-route-image``,
+       ``top-cell-kinds``, ``top-hold-need``
+   * - ``make doc-figures`` again after its fix
+     - dd100e5
+     - ``make doc-figures DOC_TOP_RUN="run 24" DOC_CHANNEL_RUN="run 24"``
 
 Commit 1bccd10 added the top's budget reference behind its pin driver
 (below) before the top started; it changed no input of the partition's
@@ -163,7 +176,10 @@ missing top. Commit 4918a29 fixed the ECO's reads; the ECO stage and every
 step after it ran again from the routed top, whose inputs that commit did
 not change. The partition's sign-off ran a second time beside the ECO
 stage, so that its ``--record`` row belongs to the recorded run; it gave the
-same figures as the first.
+same figures as the first. After the third round left -9.6 ps of hold
+(below), commit f0f3a50 made the ECO stage four rounds; the third round's
+results were renamed ``eco3`` and the fourth round ran from them, with the
+commands that ``make top-eco`` gives for it.
 
 The ECO stage's rounds, each from the extracted parasitics of the round
 before (the first from the routed top), in the lines that each round logs::
@@ -321,7 +337,67 @@ The ECO stage added 543 hold buffers to the 2,157 of the tree and global
 route stages; the first round 400 of them, after the ECO's clock buffers
 moved the leaves of the high-slew groups.
 
-@@OWNCHECKS@@
+Own checks, scan shift and release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the two sign-off runs' netlists, parasitics and databases
+(``make own-checks JOBS=4``, then ``make scan-shift SCAN_STAGE_DB=6_final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run 24
+   * - ``check-slvt``
+     - PASS: partition 0.3% of 23,577 cells, top 0.9% of 15,265
+   * - ``check-sram-slack``
+     - PASS: into the pins +447.6 ps, read data +466.5 ps
+   * - ``check-flat-timing``
+     - PASS in func, mbist, shift and capture at SS and FF: setup +14.1 ps,
+       hold +3.8 ps (the partition's SRAM input) at worst, every register
+       clocked; the views read at most -2.3 ps more setup slack at SS and
+       0.8 ps more hold slack at FF than flat timing
+   * - ``check-partition-budgets``
+     - PASS in func, mbist and shift: setup margin 31.4 ps at worst
+       (``u_channel1/vout_data[26]``), hold 12.3 ps
+       (``u_channel2/mbist_result_addr[2]``), scan pins in shift 37.7 ps
+   * - ``check-partition-view``, ``check-select-timing``, four-state
+       simulation of RTL and netlists
+     - PASS
+   * - floorplan targets on the routed databases
+     - PASS: partition channels 10.044 um, collar channels 20.0 um
+   * - ``bist-netlist``
+     - PASS: no fault and one fault (SRAM 22, address 173, bit 101), 0 of
+       32 report words differ, first word after 2,596 edges
+   * - scan shift
+     - PASS: 4 partition chains (843/844/844/844) and 36 top chains
+       flushed
+   * - ``make handoff``, ``make handoff-readback``
+     - written; HANDOFF READBACK PASS (24 of the 25 listed files read, the
+       README not)
+   * - ``make handoff-readback-cases``
+     - each of the 3 cases caught (LEF size, SDC port, SPEF net)
+   * - ``make own-check-cases``
+     - running when this line was written (see the README)
+   * - ``make capture-paths``
+     - capture hold at FF: SRAM bypass +43.7 ps, registers behind the
+       open clock gates +7.5 ps, ``scan_en`` +12.0 ps
+   * - ``make doc-figures``
+     - failed at first on this build (``clock_arrival.tcl``: openroad's
+       pins have no ``instance`` property), fixed at dd100e5 and run again
+       on the same build; the integration notes' figures are run 24's
+   * - ``make release-check``
+     - partition: SIGNOFF FAIL on ``mutants`` alone (25 of 30 drawn
+       mutants caught by the top-level bench, 83.3%, at least 85%;
+       survivors 6, 8, 11, 18 and 24; the partition's own run caught all
+       but 18 with the partition bench); top: SIGNOFF FAIL on ``levels``
+       alone, since the partition's release report failed
+
+Release 1.0's release run met the mutant bar; the top bench's runs were
+reshaped since (commit 0dca363, three runs paired to keep twelve), and
+which run had caught which mutant then was not kept. Release 1.1 is
+therefore signed off by the ``signoff`` command at both levels, but not at
+the release bars (``signoff/pending``, row ``release_mutants``).
 
 One budget, one figure
 ----------------------

@@ -59,7 +59,7 @@ is the own check `check-flat-timing`. Release 1.0's figures stand in
 | Channels at most 12 um | 10.04 um | run 24, floorplan check |
 | SLVT at most 25% of cells | partition 0.3% of 23,577 cells; top 0.9% of 15,265 | run 24, own check `check-slvt` |
 | Static IR drop 0.5% in the partition, 1.5% in the top | partition 0.354% (VDD); top 1.401% (VDD) and 1.248% (VSS) with bumps 40 um apart | run 24, sign-off |
-| Four scan chains per level within 10% | @@SCAN@@ | run 24, `make scan-shift SCAN_STAGE_DB=6_final` |
+| Four scan chains per level within 10% | partition 843/844/844/844 flops; top 484/483/482/484 with lockup latches; all 36 chains flushed on the final netlists, every partition chain inside the top's netlist | run 24, `make scan-shift SCAN_STAGE_DB=6_final` |
 | Port registers near the mean clock arrival | top port skew 19.7 ps for pix_clk (limit 42.1 ps), 15.6 ps for bus_clk (limit 50 ps); partition 10.1 ps | run 24, sign-off |
 | Register clock-pin slew at most 60 ps (TT) | top 39.5 ps, partition 35.5 ps; partition clock pins 20.7, 15.4 and 12.8 ps at SS, TT and FF against the views' 24, 18 and 15 ps | run 24, sign-off |
 | Layers: partition M1 to M6; top signals to M7, M8/M9 power | partition routed on M2 to M6; top signals on M2 to M7, 0 DRC at both levels | run 24, sign-off |
@@ -137,7 +137,9 @@ Open and weak points:
   above 5 ps. An optional trim round (`make top-eco-trim`) left 1,002 on
   run 22's top with slack passing at sign-off, but electrical failed on two
   partition clock pins (101 ps of slew), not traced; the trim is not in the
-  release flow (H19).@@HOLDNEED@@
+  release flow (H19). On release 1.1's final top the same test finds
+  2,700 hold buffers, 160 of them needed one by one and 2,540 not
+  (`make top-hold-need`).
 - Each ECO round moved a hold miss from one bus station input to another
   (-0.5, -7.1 and -9.6 ps after rounds 1 to 3 on run 24), as the router
   rerouted the stations' clock leaves; the fourth round buffers every
