@@ -24,7 +24,9 @@ changes (the fourth round's station mend and the optional hold trim) act
 only where their variables are set, which rounds 1 to 3 do not set.
 Both levels' whole `signoff` runs ended in
 SIGNOFF PASS, recorded with `--record` in `runs/signoff.csv`, and every own
-check passed on it (below). The release bars (`make release-check`) were
+check of `make own-checks`, the scan shift and the hand-off read-back passed
+on them (`runs/release_1_1.rst`). `make doc-figures` failed on this build
+until commit dd100e5 fixed it, and then ran on the same build. The release bars (`make release-check`) were
 not all met: the partition's `signoff run --release` failed `mutants`, as
 the top-level bench caught 25 of the 30 drawn mutants (83.3%, at least
 85%), and the top's release run failed only `levels` for that reason. So
@@ -60,7 +62,7 @@ is the own check `check-flat-timing`. Release 1.0's figures stand in
 | SLVT at most 25% of cells | partition 0.3% of 23,577 cells; top 0.9% of 15,265 | run 24, own check `check-slvt` |
 | Static IR drop 0.5% in the partition, 1.5% in the top | partition 0.354% (VDD); top 1.401% (VDD) and 1.248% (VSS) with bumps 40 um apart | run 24, sign-off |
 | Four scan chains per level within 10% | partition 843/844/844/844 flops; top 484/483/482/484 with lockup latches; all 36 chains flushed on the final netlists, every partition chain inside the top's netlist | run 24, `make scan-shift SCAN_STAGE_DB=6_final` |
-| Port registers near the mean clock arrival | top port skew 19.7 ps for pix_clk (limit 42.1 ps), 15.6 ps for bus_clk (limit 50 ps); partition 10.1 ps | run 24, sign-off |
+| Port registers near the mean clock arrival | at SS: top port skew 19.7 ps for pix_clk (limit 42.1 ps), 15.6 ps for bus_clk (limit 50 ps); partition 10.1 ps | run 24, sign-off |
 | Register clock-pin slew at most 60 ps (TT) | top 39.5 ps, partition 35.5 ps; partition clock pins 20.7, 15.4 and 12.8 ps at SS, TT and FF against the views' 24, 18 and 15 ps | run 24, sign-off |
 | Layers: partition M1 to M6; top signals to M7, M8/M9 power | partition routed on M2 to M6; top signals on M2 to M7, 0 DRC at both levels | run 24, sign-off |
 | Partition about 23,000 cells | 21,971 synthesized, 23,577 placed with tree and hold buffers (taps not counted), `COEF_WIDTH` 14; top 15,265 placed | run 24, sign-off |
@@ -124,6 +126,11 @@ Open and weak points:
   bench's runs were reshaped since (commit 0dca363). A top-bench run that
   resets after a failing BIST and checks the result is the next step
   (`signoff/pending`, row `release_mutants`).
+- `make own-check-cases` on release 1.1's build had not finished when this
+  record was written: nine cases were caught, and the third BIST-netlist,
+  partition view, partition budget, select-timing and top floorplan cases
+  were still running (`runs/release_1_1.rst`). The hand-off read-back's
+  three cases were each caught.
 - One budget, one figure holds for setup, not for hold: on release 1.1's
   build the five worst hold outputs (the five worst budget paths) read
   11.1 to 14.4 ps in the flow and 12.3 to 15.2 ps in the check, with equal
