@@ -379,10 +379,10 @@ On the two sign-off runs' netlists, parasitics and databases
      - each of the 3 cases caught (LEF size, SDC port, SPEF net)
    * - ``make own-check-cases``
      - not finished when this record was written: the SLVT, SRAM, three
-       flat-timing, flat view, four-state and two BIST-netlist cases were
-       each caught (the check failed as it must); the third BIST-netlist
-       case and the partition view, partition budget, select-timing and
-       top floorplan cases were still running
+       flat-timing, flat view, four-state, three BIST-netlist and two
+       partition-view cases were each caught (the check failed as it
+       must); the partition budget, select-timing and top floorplan cases
+       were still running
    * - ``make capture-paths``
      - capture hold at FF: SRAM bypass +43.7 ps, registers behind the
        open clock gates +7.5 ps, ``scan_en`` +12.0 ps

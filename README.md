@@ -127,9 +127,8 @@ Open and weak points:
   resets after a failing BIST and checks the result is the next step
   (`signoff/pending`, row `release_mutants`).
 - `make own-check-cases` on release 1.1's build had not finished when this
-  record was written: nine cases were caught, and the third BIST-netlist,
-  partition view, partition budget, select-timing and top floorplan cases
-  were still running (`runs/release_1_1.rst`). The hand-off read-back's
+  record was written: twelve cases were caught, and the partition
+  budget, select-timing and top floorplan cases were still running (`runs/release_1_1.rst`). The hand-off read-back's
   three cases were each caught.
 - One budget, one figure holds for setup, not for hold: on release 1.1's
   build the five worst hold outputs (the five worst budget paths) read
