@@ -158,6 +158,8 @@ if { $::reference_narrowed == 0 } {
 }
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 puts "constraints $sdc_file, clocks [expr { $::clock_tree_built ? "propagated" : "ideal" }]"
 
 # CLOCKS AND CONSTRAINTS

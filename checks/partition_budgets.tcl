@@ -159,6 +159,8 @@ if { [info commands at_mean_arrival] == "" } {
 }
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 puts "constraints $top_sdc, clocks [expr { $::clock_tree_built ? "propagated" : "ideal" }]"
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   regexp {^([^,]*),(.*)$} $key -> clock pin

@@ -257,6 +257,8 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 if { $step == "layout" } {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 }
 
 set data_inputs [all_inputs -no_clocks]

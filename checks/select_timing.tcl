@@ -102,6 +102,8 @@ if { [catch { read_sdc $sdc_file } message] } {
 }
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 puts "constraints $sdc_file, clocks [expr { $::clock_tree_built ? "propagated" : "ideal" }]"
 
 # SELECT REGISTERS

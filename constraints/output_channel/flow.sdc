@@ -11,9 +11,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The SRAM has only a typical view, so its own arcs carry 10% instead of 5%.
+# The SRAM has only a typical view, so its own arcs and its setup and hold
+# checks carry 10% instead of 5%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

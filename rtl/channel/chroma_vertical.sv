@@ -3,7 +3,7 @@ module chroma_vertical (
   input  logic        clk,
   input  logic        average_on,     // 4:2:0 on the output side
   input  logic        read_line_odd,
-  input  logic        live_present,   // the live line below is active here
+  input  logic        live_present,   // the odd live line below is active here
   input  logic [29:0] read_pixel,
   input  logic [9:0]  live_chroma,
   output logic [29:0] pixel

@@ -72,14 +72,14 @@ module line_buffer (
   logic [4:1][29:0] packing;
   logic [2:1][9:0]  chroma_delay;
   logic [6:1]       de_delay;
-  logic [4:1]       odd_delay;
+  logic [6:1]       odd_delay;
   logic [4:1]       write_back_delay;
 
   always_ff @(posedge clk) begin
     packing <= {packing[3:1], live_pixel};
     chroma_delay <= {chroma_delay[1], packing[4][9:0]};
     de_delay <= {de_delay[5:1], live_de};
-    odd_delay <= {odd_delay[3:1], live_line_odd};
+    odd_delay <= {odd_delay[5:1], live_line_odd};
   end
 
   always_ff @(posedge clk) begin
@@ -91,7 +91,10 @@ module line_buffer (
   end
 
   assign live_chroma = chroma_delay[2];
-  assign live_present = de_delay[6];
+  // The partner of an even read line is the odd live line below it. Without
+  // a blank line after the last active line of a frame, the live line at the
+  // read slot is line 0 of the next frame, which is even and no partner.
+  assign live_present = de_delay[6] & odd_delay[6];
 
   // WRITE WORD
   // On an odd 4:2:0 line the odd pixels are written back with the average of

@@ -73,9 +73,6 @@ module output_channel #(
     rgb <= vin_data;
     live_de <= {live_de[8:0], vin_de};
     live_odd <= {live_odd[8:0], vin_line_odd};
-    read_de <= {read_de[16:0], vin_rd_de};
-    read_hsync <= {read_hsync[16:0], vin_rd_hsync};
-    read_vsync <= {read_vsync[16:0], vin_rd_vsync};
     read_odd <= {read_odd[16:0], vin_rd_line_odd};
     enable <= vin_enable;
     config_write <= cfg_we;
@@ -88,12 +85,20 @@ module output_channel #(
   end
 
   // Frame start markers are cleared by reset, so none left in flight can enable the output.
+  // The read timing is cleared as well, because its pipeline is deeper than the
+  // shortest reset and a stale DE would set the 4:2:0 word phase.
   always_ff @(posedge pix_clk) begin
     if (rst) begin
+      read_de <= '0;
+      read_hsync <= '0;
+      read_vsync <= '0;
       read_start <= '0;
       read_arm <= '0;
       bist_op <= '0;
     end else begin
+      read_de <= {read_de[16:0], vin_rd_de};
+      read_hsync <= {read_hsync[16:0], vin_rd_hsync};
+      read_vsync <= {read_vsync[16:0], vin_rd_vsync};
       read_start <= {read_start[13:0], vin_rd_frame_start};
       read_arm <= {read_arm[20:1], read_start[0] & enable};
       bist_op <= mbist_op;

@@ -62,11 +62,18 @@ module mbist_controller (
   logic       event_pending;
 
   logic running;
+  logic settle_start;
   logic paired;
   logic element_done;
   logic result_taken;
 
   assign running = (phase == PHASE_LEAD) | (phase == PHASE_CLEAR) | (phase == PHASE_MARCH);
+
+  // The collars see a fall of the pin three cycles after this controller and
+  // then drop the compares of the reads sampled in those cycles. A fall seen
+  // in the first two settle cycles has cost the last reads their compares, so
+  // it aborts the run too.
+  assign settle_start = (phase == PHASE_SETTLE) & ~aborted & (count < 8'd2);
   assign paired = (element != 3'd0) & (element != LAST_ELEMENT);
   assign element_done = (count == 8'd255) & (second | ~paired);
   assign result_taken = report_taken & ~event_pending;
@@ -90,8 +97,8 @@ module mbist_controller (
         select <= 1'b0;
       end
 
-      // abort before the March ends
-      if (!enable_synchronized && running) begin
+      // abort
+      if (!enable_synchronized && (running || settle_start)) begin
         phase <= PHASE_SETTLE;
         count <= '0;
         macro <= '0;

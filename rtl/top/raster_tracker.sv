@@ -203,9 +203,17 @@ module raster_tracker (
   end
 
   // MISMATCH CHECKS
+  // In a frame start cycle the frame reference is loaded at the same edge, so
+  // a first active line that starts there is compared with the frame that has
+  // just ended.
   logic mismatch_old;  // about the line or frame that ends in this cycle
   logic mismatch_new;  // about the line now running
   logic unsteady_new;
+  logic [12:0] frame_active;
+  logic        frame_active_valid;
+
+  assign frame_active = frame_start ? active_count : reference_active;
+  assign frame_active_valid = reference_frame_valid | (frame_start & frame_seen);
 
   assign mismatch_old = (line_start & line_seen & reference_period_valid & (position != reference_period))
                       | (frame_start & reference_frame_valid & (line_count != reference_lines))
@@ -214,7 +222,7 @@ module raster_tracker (
 
   assign mismatch_new = (~line_start & line_seen & reference_period_valid & (position == reference_period))
                       | (line_start & ~frame_start & reference_frame_valid & (line_count == reference_lines))
-                      | (de_first & reference_frame_valid & (active_base == reference_active))
+                      | (de_first & frame_active_valid & (active_base == frame_active))
                       | (de & line_known & reference_width_valid & (width_base == reference_width))
                       | (de_end & reference_width_valid & (width_count != reference_width))
                       | (de_first & reference_offset_valid & (offset != reference_offset))
