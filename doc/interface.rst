@@ -206,8 +206,8 @@ active line of up to 4,096 pixels. The read timing is a copy of the input
 timing one line period earlier, rebuilt from the previous line, so the
 output DE and syncs are exact when every line has the same period, DE starts
 at the same offset in each line, and vsync changes only at a line start.
-The last active line of a frame is sent during the first blanking line
-after it.
+The last active line of a frame is sent during the line that follows it,
+which is a blanking line or the first line of the next frame.
 
 In 4:2:0 the active lines pair up as (2k, 2k+1), counted from the first
 active line of the frame. With C\ :sub:`y`\ (x) the chroma value that the
@@ -218,12 +218,13 @@ active line of the frame. With C\ :sub:`y`\ (x) the chroma value that the
 * when line 2k is the last active line of the frame, its Cb is
   C\ :sub:`2k`\ (2n) alone.
 
-Every raster must have a line period of at least 16 cycles, one DE run per
-line, and DE low for at least 3 cycles between active lines. In 4:2:0 the
-active width and the line period must be even, and DE must start at an even
-offset in the line. Other rasters keep the timing but leave the pixel content
-of the outputs unspecified, and whether an output is enabled on such a
-raster is unspecified too.
+Every raster must have a line period of 16 to 8,191 cycles, at most 8,191
+lines per frame, one DE run per line, and DE low for at least 3 cycles
+between active lines. In 4:2:0 the active width and the line period must be
+even, DE must start at an even offset in the line, and the active lines of a
+frame must follow one another. Other rasters keep the timing but leave the
+pixel content of the outputs unspecified, and whether an output is enabled
+on such a raster, and which raster events it raises, are unspecified too.
 
 Dither
 ~~~~~~
@@ -307,7 +308,8 @@ bit 0) are 1101010100 for (0, 0), 0010101011 for (0, 1), 0101010100 for
 scrambled (below) and then encoded by the DVI 1.0 algorithm: transition
 minimization to q_m[8:0], then the DC balance choice against the running
 disparity, which is updated once per word. Bit 0 of the character is sent
-first.
+first. After FRL the running disparity is free until the first TMDS word
+with DE low.
 
 When scrambling is on, each lane has a 16-bit linear feedback register s.
 One step outputs s[15], then loads s with {s[14:0], s[15] ^ s[4] ^ s[3] ^
@@ -319,6 +321,13 @@ in the word in which the output vsync rises, and that word uses the loaded
 values. In 4:2:0 the encoder and the scrambler advance once per word, never
 once per pixel.
 
+This scrambling is the project's own scheme and follows no standard. Public
+descriptions of HDMI 2.0 scrambling (for example Synopsys, "HDMI: How
+Scrambling Enables Higher Data Rates") have it also cover data islands,
+guard bands and most control periods, with one unscrambled control period
+of 8 characters per field for synchronization, so an HDMI 2.0 sink may not
+descramble this output.
+
 Output validity
 ~~~~~~~~~~~~~~~
 
@@ -327,13 +336,18 @@ every other cycle ``txk_valid`` is low and ``txk_data`` is all zeros. An
 output is enabled at an output frame start (the cycle in which the output
 vsync rises) when the input raster is steady and no BIST run holds the line
 buffers. It is disabled within 8 cycles of the cause being sampled at the
-pins: a reset, a BIST entry, or a change of raster. The raster is steady at a
+pins: a reset, a BIST entry, or a change of raster. A change of raster is
+sampled in the cycle in which the input first differs from the frame's
+reference: a line, frame or DE run that is longer in the cycle in which it
+exceeds the reference, a DE run at another offset when it starts, and a
+shorter line, run or frame when it ends. The raster is steady at a
 frame start when the frame that just ended began after the last reset or
 BIST exit, every line in it had the period of the first line, every active
 line had the width and DE offset of the first active line, the width was at
 most 4,096, and its line period, active width, DE offset and line counts
 equal those of the frame before it (for the first whole frame after a reset
-only the line period is compared, with the lines seen before it).
+only the line period is compared, with the first whole line after the
+reset).
 
 A DE run may last to the last cycle of its line, and then ends at the next
 line start, where its width is compared like any other. A line with a second
@@ -402,7 +416,8 @@ sees it, so a whole frame is processed under one set from input to output.
      - [1:0] format, [2] link, [3] dither, [4] scramble
      - 0
      - format 0 is 4:4:4, 1 is 4:2:2, 2 is 4:2:0, 3 acts as 4:4:4; link 0
-       is TMDS, 1 is FRL (TMDS bypassed); dither and scramble 1 is on
+       is TMDS, 1 is FRL (TMDS bypassed); dither and scramble 1 is on;
+       bits [15:5] are ignored
    * - 1, 2, 3
      - COEF_YR, COEF_YG, COEF_YB
      - [15:0] signed Q2.14
@@ -469,7 +484,10 @@ stays on the port until it is taken. While ``sts_valid`` is low,
        number of errors since the last such word, saturating at 127
    * - 01
      - raster and test
-     - [0] active width over 4,096, [1] raster change, [2] BIST run
+     - [0] active width over 4,096, raised once per frame, at its first
+       line wider than 4,096; [1] raster change, raised at the first change
+       after a frame start at which the raster was steady (whatever the
+       BIST select), and not again until it is steady again; [2] BIST run
        aborted; [11:3] are 0
    * - 10
      - lost measurements
@@ -484,7 +502,16 @@ sticky flag, the last code and a saturating count, so none is lost while the
 reader stalls. Raster and test events are kept as sticky bits. At each frame
 start after the first, the four measurements of the frame that just ended
 replace any that are still waiting, and those replaced are counted as lost.
+The measurements are the period of the frame's first line, the width of its
+first active line (0 when it has none), its lines and its active lines.
 A lost-measurement word goes out ahead of the next measurement word.
+
+With the FIFO empty and no higher source waiting, a word shows on
+``sts_data`` after edge n+3 at the latest, where edge n samples its cause:
+the frame start for the first measurement word, the cycle of a raster
+event, or the last word of a packet for its error word. The other words of
+a set follow one per cycle. A waiting source enters the FIFO in the first
+cycle with room in which no higher source waits.
 
 BIST
 ----
@@ -510,8 +537,9 @@ not video is present.
 * Exit: when ``mbist_en`` falls, the select returns to video. Outputs stay
   disabled until the first output frame start after the exit at which the
   raster is steady.
-* Abort: if ``mbist_en`` falls before the March ends, the run is reported as
-  an event word with bit 2 set, followed by the 32 result words, each with
+* Abort: if edge 0 of the fall of ``mbist_en`` comes less than 2,580 cycles
+  after edge 0 of its rise, the run is reported as an event word with bit 2
+  set, followed by the 32 result words, each with
   fail set and address 8'hFF unless a read of this run has latched a
   failure. The result words never carry an address latched by an earlier
   run, however soon after the rise the abort comes.
@@ -521,9 +549,12 @@ not video is present.
   edge k + 22 after edge 0 of ``mbist_en`` rising, and the fall is first
   sampled there at edge 5 after its own edge 0. Operation k is therefore
   compared when edge 0 of the fall comes at least k + 21 cycles after edge 0
-  of the rise.
+  of the rise, so the last read (k = 2,559) needs 2,580 cycles. A later fall
+  leaves the report whole.
 * ``mbist_en`` rising again starts a new run once the previous report is in
-  the FIFO.
+  the FIFO, if it is still high then. A request that has fallen by then
+  starts nothing. A request still high when a pixel reset ends starts a new
+  run.
 
 Resets
 ------
@@ -550,7 +581,9 @@ clock. Both may be applied together, in any order.
        frame after the first frame start)
    * - ``rx_*``
      - words sampled from edge 3 on are ignored
-     - words sampled from edge 3 on are taken; those before are ignored
+     - words sampled from edge 3 on are taken; those before are ignored,
+       and a packet under way at edge 3 is parsed from there as a packet of
+       its own
    * - ``sts_ready``
      - ignored from edge 3 on
      - sampled as usual once ``sts_valid`` is high
@@ -620,7 +653,7 @@ eight partitions.
    * - ``vin_line_odd``
      - in
      - 1
-     - parity of the live active line y
+     - parity of the live active line y, free outside active lines
    * - ``vin_rd_de``, ``vin_rd_hsync``, ``vin_rd_vsync``
      - in
      - 1
@@ -632,12 +665,13 @@ eight partitions.
    * - ``vin_rd_line_odd``
      - in
      - 1
-     - parity of the active line y of the read timing
+     - parity of the active line y of the read timing, free outside
+       active lines
    * - ``vin_enable``
      - in
      - 1
-     - outputs may be enabled at the next read frame start; low disables
-       them at once
+     - outputs may be enabled at a read frame start sampled with
+       ``vin_enable`` high; low disables them at once
    * - ``cfg_we``
      - in
      - 1
@@ -709,16 +743,25 @@ leaves the set pending for the next frame start). The pixel that arrives
 with ``cfg_load`` is the first one processed under the new set. The
 partition's own frame start is ``cfg_load``, and its output timing comes
 from ``vin_rd_*``; the live syncs stay at the top. After a reset the partition also
-holds every SRAM chip enable low for 16 cycles. A read of the stored line and the write of the live pixels to the
+holds every SRAM chip enable low for 16 cycles. Inputs sampled from edge
+j+1 on are taken, where edge j first samples ``pix_rst`` low, and whether
+those sampled at edge j are taken is free. The line buffer keeps its
+content through a reset, so after a reset ``vin_enable`` must stay low until
+the read frame start of the first live frame that begins after the reset. A read of the stored line and the write of the live pixels to the
 same line buffer word happen in the same four-cycle slot, read first. Outside
-BIST a bank is enabled for nothing else, so with a raster that meets the rules
-of the line buffer each word is read at most once per line. A second read of
-one SRAM address with no write of it in between comes at least 16 cycles
-later. The
+BIST a bank is enabled for nothing else. On a raster that meets the rules of
+the line buffer and whose lines all have one period and whose DE runs all
+start at one offset, each word is therefore read at most once per line, and a
+second read of one SRAM address with no write of it in between comes at least
+16 cycles later. On other rasters an address can be read again sooner, and
+the outputs are not enabled there. BIST operations at the partition pins must
+not read an address again within 16 cycles without a write of it in between,
+which the March never does. The
 read timing and the live timing are one line apart, so in 4:2:0 an even read
-line has a partner exactly when the live line is active at the read slot
-(``vin_de`` high); the last active line of a frame is read during blanking
-and keeps its own chroma.
+line has a partner exactly when the live line at the read slot is active and
+odd (``vin_de`` and ``vin_line_odd`` high). The last active line of a frame
+is read while a blank line or the first line of the next frame arrives, and
+keeps its own chroma.
 ``mbist_en`` is sampled by a pin register like every other registered
 input, and the collars take the select from that register, in step with the
 operations sampled in the same cycle. For 16 cycles after that register
@@ -732,9 +775,9 @@ The BIST commands are sampled like every other registered input. For an
 operation sampled at the ``mbist_op`` pin at edge n, the SRAMs act at edge
 n+2. A read is compared at edge n+4, and its effect on the fail flag and the
 first failing address is seen on ``mbist_result_*`` after edge n+5. A clear
-sampled at edge n shows zeros there after edge n+5. Every bank takes the same
-operation. A write with ``mbist_en`` low, or an idle operation, leaves the
-results alone. An operation takes the select sampled at the same edge. If
+sampled at edge n with ``mbist_en`` high shows zeros there after edge n+5. Every bank takes the same
+operation. A write or a clear with ``mbist_en`` low, or an idle operation, leaves
+the results alone. An operation takes the select sampled at the same edge. If
 ``mbist_en`` is first sampled low at edge c, reads sampled up to edge c-4 are
 compared as usual, and reads sampled at edges c-3 to c-1 are not compared
 while it stays low. Their compares are left pending, so

@@ -40,8 +40,9 @@ With ``test_mode`` and ``scan_en`` low and ``pix_clk`` running, raise
 ``mbist_en``. After its synchronizer the SRAMs are held disabled for 16
 cycles, the results are cleared and March C- runs on 256 addresses. The
 first result word reaches ``sts_data`` 2,597 cycles after the rise
-(specified at most 2,640) with ``sts_ready`` high. A fall before the first
-result word aborts the run.
+(specified at most 2,640) with ``sts_ready`` high. A fall less than 2,580
+cycles after the rise aborts the run, and a later one leaves the report
+whole.
 
 The report is 32 words in macro order, possibly after other status words.
 
