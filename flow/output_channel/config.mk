@@ -78,14 +78,16 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/channel_global_place_post.tcl
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
-# Repair aims 10% under the library's 320 ps slew limit. Without it, five
-# line-buffer pins came out at up to 328 ps on extracted parasitics.
-export SLEW_MARGIN = 10
+# Repair aims 20% under the library's 320 ps slew limit. Extraction adds
+# wire over the global-route estimate, and the fast library's pin
+# capacitance is higher, so a high-fanout net can be slowest at FF. With 10%
+# a 61-load configuration net came out at 321 ps at FF (and 305 at SS).
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # Timing is repaired in the post hook, after the SDC has been read again on
 # the built tree, so that port budgets count from the registers' mean
-# arrival. The SRAM inputs need 50 ps of hold at every corner, and the
+# arrival. The SRAM inputs need 55 ps of hold at every corner, and the
 # margin covers the few ps by which sign-off's extraction differs.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/channel_cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/channel_cts_post.tcl
