@@ -69,12 +69,12 @@
       "+test=bist_rerun +seed=1 +sram_fault=all +sram_fault_addr=21 +sram_fault_bit=3 +sram_fault_move_ns=2449 +sram_fault_until_ns=4797",
       "+test=bist_fault +seed=1 +sram_fault=13 +sram_fault_addr=90 +sram_fault_bit=77",
       "+test=bist_video +seed=3",
-      "+test=reset_pix +seed=4 +then=reset_bus +then_seed=5",
-      "+test=reset_both +seed=6",
-      "+test=raster +seed=7 +then=raster_split_de +then_seed=12",
+      "+test=reset_pix +seed=4 +then=reset_bus +then_seed=5 +then2=bist_abort_late +then2_seed=16",
+      "+test=reset_both +seed=6 +sram_reread_unchecked +sram_reread_checked_from_ns=1020",
+      "+test=raster +seed=7 +then=raster_split_de +then_seed=12 +then2=raster_reread +then2_seed=13 +sram_reread_unchecked",
       "+test=sts_stall +seed=8",
-      "+test=frame420 +seed=9 +then=random +then_seed=10",
-      "+test=raster_full_de +seed=11",
+      "+test=frame420 +seed=9 +then=random +then_seed=10 +then2=frame420_no_blanking +then2_seed=14",
+      "+test=raster_full_de +seed=11 +then=raster_de_at_frame_start +then_seed=15",
       "+test=bist_abort_early +seed=1 +sram_fault=all +sram_fault_addr=45 +sram_fault_bit=100"
     ],
     "timescale": "1ns/1ps"

@@ -13,6 +13,9 @@ package splitter_model_pkg;
   localparam int BIST_REPORT_DELAY = 2600;
   localparam int BIST_MARCH_CYCLES = 2560;
   localparam int BIST_COMPARE_CYCLES = 21;   // from the rise to an abort that keeps operation 0's compare
+  // A fall this long after the rise keeps the compare of the last operation
+  // (2,559), so the report is whole. An earlier one aborts the run.
+  localparam int BIST_WHOLE_CYCLES = BIST_COMPARE_CYCLES + BIST_MARCH_CYCLES - 1;
 
   typedef logic [207:0] register_set_t;   // registers 0 to 12, 16 bits each
 
@@ -86,6 +89,7 @@ package splitter_model_pkg;
     int          pixel_of [];
     int          frame_of [];
     bit          phase_of [];
+    bit          phase_set_of [];  // a DE rise since the last reset has set the 4:2:0 word phase
     logic [29:0] ycc_of [];        // {Y, Cb, Cr} per cycle and output
 
     line_t         lines[$];
@@ -99,6 +103,7 @@ package splitter_model_pkg;
     int current_line;
     int current_frame;
     bit phase;
+    bit phase_set;
 
     // CONFIGURATION
     register_set_t shadow [OUTPUTS];
@@ -127,6 +132,7 @@ package splitter_model_pkg;
     int bist_state;          // 0 idle, 1 running, 2 report given, holding
     int bist_start;
     bit bist_holding;
+    bit bist_left;           // the pin fell after the March, before the report
     int last_exit;
     int fault_address [32];  // first failing address per macro, -1 for none
     int fault_move_cycle;    // from here the fault sits at the complement address
@@ -154,6 +160,7 @@ package splitter_model_pkg;
       pixel_of = new[cycles];
       frame_of = new[cycles];
       phase_of = new[cycles];
+      phase_set_of = new[cycles];
       ycc_of = new[cycles * OUTPUTS];
       foreach (in_de[i]) begin
         in_de[i] = 1'b0;
@@ -165,6 +172,7 @@ package splitter_model_pkg;
         pixel_of[i] = -1;
         frame_of[i] = -1;
         phase_of[i] = 1'b0;
+        phase_set_of[i] = 1'b0;
       end
       foreach (ycc_of[i])
         ycc_of[i] = '0;
@@ -204,6 +212,7 @@ package splitter_model_pkg;
       current_line = -1;
       current_frame = -1;
       phase = 1'b0;
+      phase_set = 1'b0;
       for (int k = 0; k < OUTPUTS; k++) begin
         shadow[k] = reset_registers();
         active[k] = reset_registers();
@@ -216,6 +225,7 @@ package splitter_model_pkg;
       schedule.delete();
       bist_state = 0;
       bist_holding = 1'b0;
+      bist_left = 1'b0;
       status.reset();
       status_void_before = status.entered.size();
     endfunction
@@ -272,11 +282,14 @@ package splitter_model_pkg;
       if (vsync && !previous_vsync)
         frame_start(e);
 
-      if (de && !previous_de)
+      if (de && !previous_de) begin
         phase = 1'b0;
-      else
+        phase_set = 1'b1;
+      end else begin
         phase = !phase;
+      end
       phase_of[e] = phase;
+      phase_set_of[e] = phase_set;
       line_of[e] = current_line;
       frame_of[e] = current_frame;
       if (de && current_line >= 0) begin
@@ -515,6 +528,7 @@ package splitter_model_pkg;
             bist_state = 1;
             bist_start = e;
             bist_holding = 1'b1;
+            bist_left = 1'b0;
             bist_starts.push_back(e);
             bist_ends.push_back(-1);
             bist_aborted.push_back(1'b0);
@@ -525,16 +539,20 @@ package splitter_model_pkg;
           elapsed = e - bist_start;
           if (elapsed == BIST_REPORT_DELAY) begin
             bist_report(1'b0, elapsed);
-            bist_state = 2;
+            bist_state = bist_left ? 0 : 2;
           end
+          if (rise && bist_left)
+            warn($sformatf("cycle %0d: BIST request before the report of the run before", e));
           if (fall) begin
-            if (bist_state == 1 && elapsed < BIST_MARCH_CYCLES) begin
+            if (elapsed < BIST_WHOLE_CYCLES) begin
               bist_report(1'b1, elapsed);
               bist_aborted[$] = 1'b1;
+              bist_state = 0;
             end else if (bist_state == 1) begin
-              warn($sformatf("cycle %0d: BIST exit too close to the end of the March", e));
+              bist_left = 1'b1;
+            end else begin
+              bist_state = 0;
             end
-            bist_state = 0;
             bist_holding = 1'b0;
             last_exit = e + 2;
             bist_ends[$] = e;
@@ -692,6 +710,11 @@ package splitter_model_pkg;
       scramble = registers[4];
       valid = 1'b0;
       data = '0;
+      // The specification gives the 4:2:0 word cycles only from the first
+      // DE rise after a reset, so a bench that enables such an output
+      // before it must not be judged.
+      if (format == 2 && !phase_set_of[e])
+        warn($sformatf("cycle %0d: output %0d in 4:2:0 before the first DE rise after a reset", e, k));
       if (format == 2 && !phase_of[e])
         return;
       valid = 1'b1;

@@ -104,21 +104,29 @@ module fakeram_256x128 #(
   end
 
   // REPEATED READS
-  // A second read of an address with no write between must not follow within
-  // REREAD_CYCLES. The specification's bound is 16 cycles (interface
-  // specification, Partition ports), but it holds only for legal rasters after
-  // a reset, and a bench may run random syncs before its first reset. In BIST
-  // the operations alone decide, and neither bench repeats a read that soon.
-  // The first SETTLE_EDGES edges may still carry the power-up state.
-  localparam int REREAD_CYCLES = 4;
+  // A second read of an address with no write between must come at least
+  // REREAD_CYCLES after the first (interface specification, Partition
+  // ports). The bound holds in BIST and on rasters whose lines all have one
+  // period and whose DE runs all start at one offset. A run whose raster
+  // breaks that sets +sram_reread_unchecked, and +sram_reread_checked_from_ns
+  // turns the check on again from that time, for a run whose prelude alone
+  // breaks it. The first SETTLE_EDGES edges may still carry the power-up state.
+  localparam int REREAD_CYCLES = 16;
   localparam int SETTLE_EDGES = 16;
 
-  int edges = 0;
-  int last_read [WORD_DEPTH];   // edge of the last read, -1 once written
+  int      edges = 0;
+  int      last_read [WORD_DEPTH];   // edge of the last read, -1 once written
+  bit      reread_unchecked;
+  realtime reread_checked_from;
 
   initial begin
+    real time_ns;
     foreach (last_read[a])
       last_read[a] = -1;
+    reread_unchecked = $test$plusargs("sram_reread_unchecked");
+    reread_checked_from = 1.0e12;
+    if ($value$plusargs("sram_reread_checked_from_ns=%f", time_ns))
+      reread_checked_from = time_ns * 1.0ns;
   end
 
   always @(posedge clk) begin
@@ -126,7 +134,8 @@ module fakeram_256x128 #(
     if (ce_in && we_in) begin
       last_read[addr_in] <= -1;
     end else if (ce_in) begin
-      if (edges >= SETTLE_EDGES && last_read[addr_in] >= 0 && edges - last_read[addr_in] <= REREAD_CYCLES)
+      if (edges >= SETTLE_EDGES && last_read[addr_in] >= 0 && edges - last_read[addr_in] < REREAD_CYCLES &&
+          (!reread_unchecked || $realtime >= reread_checked_from))
         $error("SRAM %m: address %0d read again %0d cycles after its last read with no write between",
                addr_in, edges - last_read[addr_in]);
       last_read[addr_in] <= edges;

@@ -510,6 +510,9 @@ module output_channel_tb;
     operation(t, OP_CLEAR, 0, 1'b0);
     for (int a = 0; a < 64; a++)
       operation(t, OP_READ, a, (a == 0 || a == 32 + SELECT_HOLD_LAST + 2) ? 1'b0 : 1'b1);
+    // One idle cycle puts the second read of address 49 16 cycles after
+    // the first, the least that the partition pins allow without a write.
+    t = t + 1;
     operation(t, OP_READ, 49, 1'b1);
     t = t + 12;
 

@@ -113,10 +113,14 @@ module splitter_core_tb;
 
   // BENCH STATE
 
+  localparam int MAX_LATER = 4;
+
   splitter_stimulus stimulus;
   splitter_stimulus later;
   string            later_name;
-  int               later_seed = 1;
+  int               later_seed;
+  string            later_key;
+  string            opening;
   splitter_model    model;
   string            test_name = "workload";
   int               seed = 1;
@@ -536,11 +540,19 @@ module splitter_core_tb;
     void'($value$plusargs("report_limit=%d", report_limit));
     stimulus = new(test_name, seed, pix_period_ns);
     stimulus.build();
-    if ($value$plusargs("then=%s", later_name)) begin
-      void'($value$plusargs("then_seed=%d", later_seed));
+    opening = $sformatf("BENCH test %s seed %0d", test_name, seed);
+
+    // Later tests: +then and +then_seed, then +then2, +then3 and so on
+    for (int i = 1; i <= MAX_LATER; i++) begin
+      later_key = (i == 1) ? "then" : $sformatf("then%0d", i);
+      if (!$value$plusargs({later_key, "=%s"}, later_name))
+        break;
+      later_seed = 1;
+      void'($value$plusargs({later_key, "_seed=%d"}, later_seed));
       later = new(later_name, later_seed, pix_period_ns);
       later.build();
       stimulus.append(later);
+      opening = $sformatf("%s then %s seed %0d", opening, later_name, later_seed);
     end
     model = new(stimulus.cycles);
     declare_faults();
@@ -548,11 +560,7 @@ module splitter_core_tb;
       model.declare_cause(stimulus.causes[i]);
     foreach (stimulus.windows[i])
       window_seen.push_back(2'b00);
-    if (later != null)
-      $display("BENCH test %s seed %0d then %s seed %0d, %0d cycles of %0.4f ns", test_name, seed, later_name,
-               later_seed, stimulus.cycles, pix_period_ns);
-    else
-      $display("BENCH test %s seed %0d, %0d cycles of %0.4f ns", test_name, seed, stimulus.cycles, pix_period_ns);
+    $display("%s, %0d cycles of %0.4f ns", opening, stimulus.cycles, pix_period_ns);
 
     pix_clk = 1'b0;
     bus_clk = 1'b0;

@@ -56,6 +56,14 @@ package splitter_stimulus_pkg;
                                      vsync_lines: 1, first_active: 0, active_lines: 1};
   localparam raster_t DE_TO_LINE_END = '{period: 24, hsync_width: 2, de_offset: 4, width: 20, lines: 12,
                                          vsync_lines: 2, first_active: 2, active_lines: 8};
+  localparam raster_t NO_BLANKING = '{period: 40, hsync_width: 4, de_offset: 6, width: 28, lines: 5,
+                                      vsync_lines: 1, first_active: 0, active_lines: 5};
+  localparam raster_t SYNCS_ONLY = '{period: 60, hsync_width: 5, de_offset: 0, width: 0, lines: 3,
+                                     vsync_lines: 1, first_active: 0, active_lines: 0};
+  localparam raster_t DE_AT_FRAME_START = '{period: 60, hsync_width: 5, de_offset: 0, width: 8, lines: 3,
+                                            vsync_lines: 1, first_active: 0, active_lines: 3};
+  localparam raster_t EIGHT_LINES = '{period: 48, hsync_width: 4, de_offset: 4, width: 30, lines: 8,
+                                      vsync_lines: 1, first_active: 1, active_lines: 6};
 
   class splitter_stimulus;
 
@@ -480,9 +488,13 @@ package splitter_stimulus_pkg;
         "raster": build_raster();
         "raster_full_de": build_raster_full_de();
         "raster_split_de": build_raster_split_de();
+        "raster_de_at_frame_start": build_raster_de_at_frame_start();
+        "raster_reread": build_raster_reread();
         "bist_abort_early": build_bist_abort_early();
+        "bist_abort_late": build_bist_abort_late();
         "sts_stall": build_sts_stall();
         "frame420": build_frame420();
+        "frame420_no_blanking": build_frame420_no_blanking();
         "random": build_random();
         default: begin
           fail($sformatf("unknown test '%s'", test));
@@ -640,6 +652,23 @@ package splitter_stimulus_pkg;
         $display("STIMULUS BIST run from cycle %0d aborted at cycle %0d, %0d cycles after the rise", start,
                  start + offset, offset);
         start = start + offset + 200;
+      end
+    endfunction
+
+    // Falls from three cycles before the last compare of the March to the
+    // first that keeps it: operation 2,559 is compared when the fall comes
+    // at least BIST_WHOLE_CYCLES after the rise, and an earlier fall aborts
+    // the run with no fault latched.
+    function void build_bist_abort_late();
+      int start;
+      allocate(60 + 4 * 2800);
+      start_with_resets();
+      start = 60;
+      for (int offset = BIST_WHOLE_CYCLES - 3; offset <= BIST_WHOLE_CYCLES; offset++) begin
+        set_mbist(start, start + offset - 1, 1'b1);
+        $display("STIMULUS BIST run from cycle %0d left at cycle %0d, %0d cycles after the rise", start,
+                 start + offset, offset);
+        start = start + 2800;
       end
     endfunction
 
@@ -851,6 +880,71 @@ package splitter_stimulus_pkg;
       $display("STIMULUS line from cycle %0d with a second DE run from cycle %0d", line, rise);
     endfunction
 
+    // Syncs alone, then DE at offset 0 of every line, so that DE, hsync and
+    // vsync rise together at each frame start. The outputs go off at the
+    // first of these frames and come back at the output frame start after
+    // the third, the first frame start where two such frames match. No
+    // output is in 4:2:0 while there is no DE, because the word cycles
+    // before the first DE rise after a reset are not defined.
+    function void build_raster_de_at_frame_start();
+      register_set_t settings [8];
+      int start;
+
+      allocate(40 + 9 * SYNCS_ONLY.period * SYNCS_ONLY.lines);
+      start_with_resets();
+      start = add_frames(40, SYNCS_ONLY, 3);
+      for (int k = 0; k < 8; k++)
+        settings[k] = setting((k % 3 == 2) ? 3 : k % 3, k[0], k[1], k[2], MATRIX_BT709);
+      void'(configure_all(frame_starts[0] + 20, settings));
+      for (int k = 0; k < 8; k++)
+        settings[k] = setting((k + 2) % 4, k[1], k[2], k[0], (k % 2 == 0) ? MATRIX_RANDOM : MATRIX_BT601);
+      void'(configure_all(frame_starts[2] + 20, settings));
+
+      causes.push_back(start);
+      windows.push_back('{first: start, last: start + SYNCS_ONLY.period * SYNCS_ONLY.lines, allowed: 2'b10,
+                          required: 2'b10});
+      void'(fill_frames(start, DE_AT_FRAME_START));
+      $display("STIMULUS DE from the frame start at cycle %0d on", start);
+    endfunction
+
+    // Lines 3 to 5 of the third frame have other periods and DE offsets
+    // (47 cycles with DE at 17 for 7, 18 with DE at 3 for 14, 50 with DE at
+    // 28 for 20). The raster meets the rules of the line buffer but keeps
+    // neither one period nor one offset, so the SRAM re-read bound does not
+    // hold and the run needs +sram_reread_unchecked. The outputs go off
+    // where DE rises late in line 3 and stay off until two whole frames
+    // match again.
+    function void build_raster_reread();
+      int start;
+      int line_start;
+      bit active;
+
+      allocate(40 + 7 * EIGHT_LINES.period * EIGHT_LINES.lines);
+      start_with_resets();
+      start = add_frames(40, EIGHT_LINES, 2);
+
+      frame_starts.push_back(start);
+      for (int line = 0; line < EIGHT_LINES.lines; line++) begin
+        line_start = start;
+        active = (line >= EIGHT_LINES.first_active) && (line < EIGHT_LINES.first_active + EIGHT_LINES.active_lines);
+        case (line)
+          3: begin
+            start = add_line(line_start, 47, EIGHT_LINES.hsync_width, 1'b0, 17, 7);
+            causes.push_back(line_start + 17);
+            windows.push_back('{first: line_start, last: line_start + 3 * EIGHT_LINES.period * EIGHT_LINES.lines,
+                                allowed: 2'b10, required: 2'b10});
+            $display("STIMULUS lines of other periods and offsets from cycle %0d", line_start);
+          end
+          4: start = add_line(line_start, 18, EIGHT_LINES.hsync_width, 1'b0, 3, 14);
+          5: start = add_line(line_start, 50, EIGHT_LINES.hsync_width, 1'b0, 28, 20);
+          default: start = add_line(line_start, EIGHT_LINES.period, EIGHT_LINES.hsync_width,
+                                    line < EIGHT_LINES.vsync_lines, EIGHT_LINES.de_offset,
+                                    active ? EIGHT_LINES.width : 0);
+        endcase
+      end
+      void'(fill_frames(start, EIGHT_LINES));
+    endfunction
+
     function void build_sts_stall();
       register_set_t settings [8];
       int stall;
@@ -901,6 +995,20 @@ package splitter_stimulus_pkg;
       for (int k = 0; k < 8; k++)
         settings[k] = setting((k % 2 == 0) ? 2 : k % 4, !k[0], k[1], !k[2], MATRIX_BT601);
       void'(configure_all(frame_starts[4] + 10, settings));
+    endfunction
+
+    // Every line of the frame is active, so the last active line (line 4,
+    // even) is read while line 0 of the next frame is live and must keep
+    // its own Cb.
+    function void build_frame420_no_blanking();
+      register_set_t settings [8];
+      allocate(200 + 6 * NO_BLANKING.period * NO_BLANKING.lines);
+      start_with_resets();
+      for (int k = 0; k < 8; k++)
+        settings[k] = (k < 4) ? setting(2, 1'b1, 1'b0, 1'b0, MATRIX_IDENTITY)
+                              : setting(2, k[0], k[1], 1'b1, MATRIX_BT709);
+      void'(configure_all(20, settings));
+      void'(fill_frames(200, NO_BLANKING));
     endfunction
 
     function void build_random();

@@ -96,16 +96,37 @@ if grep 'sorry' "$out/compile.log" | grep -qv 'ifnone with an edge-sensitive pat
   fail "iverilog left constructs out (log $out/compile.log)"
 fi
 
-vvp -n "$out/four_state.vvp" > "$out/run.log" 2>&1
-status=$?
-grep -E '^(PASS|FAIL|ERROR) ' "$out/run.log"
-if [[ $status != 0 ]]; then
-  fail "vvp ended with status $status (log $out/run.log)"
-fi
-if ! grep -q '^four_state finished' "$out/run.log"; then
-  fail "the bench did not reach its report (log $out/run.log)"
-fi
-if grep -qE '^(FAIL|ERROR) ' "$out/run.log"; then
+# The plain run and the reset run (+resets) go side by side.
+vvp -n "$out/four_state.vvp" > "$out/run.log" 2>&1 &
+plain=$!
+vvp -n "$out/four_state.vvp" +resets > "$out/run_resets.log" 2>&1 &
+resets=$!
+wait $plain
+plain_status=$?
+wait $resets
+resets_status=$?
+
+# Icarus prints $error and failed assertions as "ERROR: file:line: ...",
+# so those lines count as well. Only the first ten of them are shown.
+failed=0
+for log in run.log run_resets.log; do
+  grep -E '^(PASS|FAIL|ERROR) ' "$out/$log"
+  grep -E '^ERROR:' "$out/$log" | head -n 10
+done
+for log in run.log run_resets.log; do
+  status=$plain_status
+  [[ $log == run_resets.log ]] && status=$resets_status
+  if [[ $status != 0 ]]; then
+    echo "ERROR vvp ended with status $status (log $out/$log)"
+    failed=1
+  elif ! grep -q '^four_state finished' "$out/$log"; then
+    echo "ERROR the bench did not reach its report (log $out/$log)"
+    failed=1
+  elif grep -qE '^(FAIL|ERROR)[ :]' "$out/$log"; then
+    failed=1
+  fi
+done
+if [[ $failed != 0 ]]; then
   finish 1
 fi
 finish 0
