@@ -214,3 +214,26 @@ bist-results-case:
 	fi; \
 	grep -q "Assertion failed in .*u_mbist" $$log || { echo "CASE FAILED OTHERWISE: no assertion of u_mbist in $$log"; exit 1; }; \
 	echo "case caught: bist_results_case"
+
+# SRAM RE-READ CHECK
+# The top bench on a copy of the RTL that reads every line buffer word twice
+# in its slot must stop on the SRAM model's re-read check.
+.PHONY: bench-reread-case
+REREAD_CASE = tests/cases/bench_sram_reread.patch
+REREAD_COPY = $(BUILD)/sim/reread_case
+
+bench-reread-case:
+	rm -rf $(REREAD_COPY) && mkdir -p $(REREAD_COPY)
+	cp -r rtl $(REREAD_COPY)/
+	patch -s -p1 -d $(REREAD_COPY) < $(REREAD_CASE)
+	verilator --binary --timing -j $(JOBS) -Wno-fatal --timescale 1ns/1ps --top-module splitter_core_tb \
+	    -Mdir $(REREAD_COPY)/obj tb/models/ICGx1_ASAP7_75t_R.sv \
+	    $(addprefix $(REREAD_COPY)/,$(RTL_COMMON) $(RTL_CHANNEL) $(RTL_TOP)) $(TB_FILES)
+	@log=$(REREAD_COPY)/run.log; \
+	if $(REREAD_COPY)/obj/Vsplitter_core_tb +test=workload +seed=1 +period_ns=0.8417 > $$log 2>&1; then \
+	  echo "CASE NOT CAUGHT: bench_sram_reread (log $$log)"; exit 1; \
+	fi; \
+	expected=$$(sed -n 's/^# Expected: //p' $(REREAD_CASE)); \
+	[ -n "$$expected" ] || { echo "CASE FAILED OTHERWISE: no Expected line in $(REREAD_CASE)"; exit 1; }; \
+	grep -qF "$$expected" $$log || { echo "CASE FAILED OTHERWISE: '$$expected' not in $$log"; exit 1; }; \
+	echo "case caught: bench_sram_reread"

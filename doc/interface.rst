@@ -247,7 +247,9 @@ Pairing and output word
 In 4:4:4 and 4:2:2 each word carries one pixel and every cycle is a word. In
 4:2:0 each word carries the pixel pair (2n, 2n+1), so a word is sent every
 second cycle: words are sent in the cycles of the odd pixels, and the
-alternation continues through blanking, restarting whenever DE rises. A word
+alternation continues through blanking, restarting whenever DE rises.
+Before the first DE rise after a reset, which cycles carry a word is not
+specified. A word
 carries three bytes, L0, L1 and L2:
 
 .. list-table::

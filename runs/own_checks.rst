@@ -102,6 +102,17 @@ Notes on the checks
   the interface specification, section Resets: edge 4 for ``tx*_valid`` and
   ``vout_valid``, edge 3 for ``sts_valid`` and ``fb_out_valid``, and edge 4
   for ``mbist_result_fail`` (one edge after the partition samples its reset).
+  A second simulation (``+resets``) runs video from the power-up state and
+  applies ``pix_rst_n`` pulses of 4, 5 and 6 edges in traffic. Each pulse is
+  followed by 4:2:0 register sets for every output, written by packets, and
+  enough frames for the outputs to be enabled. It counts unknown
+  ``tx*_valid`` and ``tx*_data`` from edge 4 of the first pulse, and every
+  output must carry valid words after every pulse. The frames after the
+  first pulse have no active line, so no DE rise sets the 4:2:0 word phase
+  before the outputs are enabled. On the RTL of commit 389fd47, whose read
+  timing outlived a reset of the minimum length, it fails (``tx0_valid``: 347
+  unknown samples of 2,307). The second and third pulses come in traffic,
+  the first at power-up.
 * The kit ships simulation models of its RVT cells only. The netlist run
   copies them with the suffix changed for the LVT and SLVT cells. Icarus
   reports "sorry: ifnone with an edge-sensitive path is not supported" on

@@ -17,7 +17,7 @@ STEP[function_channel]="make --no-print-directory function-channel JOBS=4"
 STEP[function_top]="make --no-print-directory function-top JOBS=4"
 STEP[flow_channel_to_global_place]="make --no-print-directory ci-flow NUM_CORES=4 && make --no-print-directory ci-flow-cases check-floorplan-cases NUM_CORES=4 && make --no-print-directory early-channel JOBS=2"
 STEP[early_top]="make --no-print-directory early-top JOBS=1"
-STEP[lint]="make --no-print-directory lint"
+STEP[lint]="make --no-print-directory lint && make --no-print-directory bench-reread-case JOBS=2"
 STEP[formal]="make --no-print-directory formal-de-again formal-de-again-cases"
 
 declare -A PID
