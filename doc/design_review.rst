@@ -9,7 +9,9 @@ come from closing the seams between the two levels after both were signed
 off alone: flat timing, the partition's budgets in its eight placements,
 the partition's views against its layout, and the tests. Rows H12 to
 H16 come from reading release 1.0 against the specification, rows H17 to
-H20 from building release 1.1, and rows P1 to P9 from a reading of the plan's new pins and modes (scan pins on the
+H20 from building release 1.1, rows H21 to H27 from reading release 1.1's
+RTL and checks against the specification, row H28 from building release
+1.2, and rows P1 to P9 from a reading of the plan's new pins and modes (scan pins on the
 west edge, scan ports at the tester's clock, the mode ``capture``) against
 the specification and against the constraints and scripts that carry them.
 The plan
@@ -551,3 +553,77 @@ yet.
        (+0.002 ps, 11 buffers) and the ECO's rounds repair to their margin
        on extracted parasitics. The long leaf wire is open.
      - run 24's stage logs
+   * - H21
+     - 4:2:0 with no blank line after the last active line of a frame (every
+       line active): the last line, even, was averaged with line 0 of the
+       next frame, because the partition took any active live line at the
+       read slot as the partner.
+     - high
+     - The partner must also be odd: ``live_present`` is DE and the live
+       line's parity at the same delay. The specification's raster rules
+       need no vertical blanking.
+     - ``frame420_no_blanking`` (fails on commit 389fd47)
+   * - H22
+     - After a change into a raster whose DE rises in the first cycle of
+       the frame, the outputs came back one frame late: a first active line
+       that starts in the frame start cycle was compared with the active
+       count of the frame two back, as the reference loads at that edge.
+     - medium
+     - In a frame start cycle the tracker compares a first active line
+       with the count of the frame that has just ended. The other compares
+       that can act there take the line or frame that ends against the
+       reference before it, as intended.
+     - ``raster_de_at_frame_start`` (fails on commit 389fd47)
+   * - H23
+     - A fall of ``mbist_en`` 2,578 or 2,579 cycles after its rise gave a
+       whole, passing report whose last reads were never compared: the
+       controller aborted only until the March ended, and the collars see
+       the fall three cycles after it and drop those compares.
+     - high
+     - A fall seen in the first two settle cycles aborts the run. The
+       specification and the test note state one bound: a fall less than
+       2,580 cycles after the rise aborts, a later one leaves the report
+       whole.
+     - ``bist_abort_late`` (falls at 2,577 to 2,580; fails on commit
+       389fd47)
+   * - H24
+     - The SRAM re-read bound (16 cycles) failed on a raster that keeps
+       the line buffer's rules but changes the line period and DE offset
+       from line to line, and the SRAM model's check stopped the run. The
+       model had checked 4 cycles, not 16.
+     - low
+     - The bound is restated for rasters with one line period and one DE
+       offset, where the outputs can be enabled, and for BIST operations
+       at the partition pins. The model checks 16 cycles, and a run whose
+       raster breaks the condition says so by plusarg.
+     - ``raster_reread``; ``make bench-reread-case``
+   * - H25
+     - After a pixel reset of the minimum length (4 edges) the 4:2:0 word
+       phase, and with it ``tx*_valid``, was unknown in a four-state run:
+       the partition's 18-stage read timing pipelines had no reset.
+     - high
+     - The reset clears ``read_de``, ``read_hsync`` and ``read_vsync``.
+     - ``check-four-state`` (its ``+resets`` run fails on commit 389fd47)
+   * - H26
+     - The SRAM's setup and hold checks carried no derate: the constraints
+       derated only its arcs (``-cell_delay``), and sta read a hold time
+       of 50.0 ps where the plan gives 55 ps.
+     - medium
+     - ``set_timing_derate -cell_check 1.10`` early and late on the SRAM in
+       the partition's constraints and the own checks that repeat them.
+       The flow repairs hold to 55 ps.
+     - release 1.2's partition sign-off (``slack``), to be run
+   * - H27
+     - The partition's bench list, whose runs decide its mutants, still
+       held the twelve runs of commit 0ca978e.
+     - medium
+     - Both levels list the same twelve entries.
+     - ``signoff run --release`` of the partition, to be run
+   * - H28
+     - The partition's slew repair margin (10%) left a 61-load
+       configuration net at 321 ps at FF on extracted parasitics (limit
+       320 ps), since the fast library's pin capacitance is higher and
+       extraction adds wire over the global-route estimate.
+     - medium
+     - A 20% margin.
+     - release 1.2's partition sign-off (``electrical``), to be run
