@@ -277,7 +277,8 @@ if { $level == "output_channel" } {
     "[llength $outside] pins outside the middle half of their edge [lrange $outside 0 4]"
 } else {
   # Each north or south output pin stands over or under the partition pin
-  # that drives it, within 0.2 um. Port buffers are traced through.
+  # that drives it, within 0.2 um. Port and hold buffers are traced through,
+  # up to 16 of them, since the ECO can leave chains of four or more there.
   set offsets 0
   set checked 0
   foreach bterm $signal_pins {
@@ -286,7 +287,7 @@ if { $level == "output_channel" } {
     }
     set net [$bterm getNet]
     set source NULL
-    for { set hop 0 } { $hop < 4 && $source == "NULL" && $net != "NULL" } { incr hop } {
+    for { set hop 0 } { $hop < 16 && $source == "NULL" && $net != "NULL" } { incr hop } {
       set driver NULL
       foreach iterm [$net getITerms] {
         if { [$iterm isOutputSignal] } {
