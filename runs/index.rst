@@ -364,6 +364,31 @@ is that of the propagated tree with extracted parasitics.
      - 2,185
      - (not a target)
      - release_1_1
+   * - 25
+     - partition
+     - 3,381 in chains
+     - 131.7 x 131.8
+     - release 1.2 from a clean checkout; SIGNOFF PASS with ``--record``
+     - +63.2 at sign-off
+     - 0
+     - +3.2 at sign-off (55 ps SRAM hold time)
+     - 0 DRC
+     - 3,347
+     - 52.1%
+     - release_1_2
+   * - 25
+     - top
+     - 1,933 scan flops
+     - 575.3 x 328.3
+     - release 1.2, four-round ECO stage; SIGNOFF PASS with ``--record``
+       on its second whole run
+     - +15.1 after the ECO and at sign-off
+     - 0
+     - +11.2 after the ECO, +10.1 at sign-off
+     - 0 DRC
+     - 2,168
+     - (not a target)
+     - release_1_2
 
 Run 3 is the partition from which the top's abstract was written for run 5.
 Run 4 used the abstract of run 2, and had floating supply pins on the
@@ -427,3 +452,9 @@ build of release 1.1 from a clean checkout; its partition signed off, and
 its top did not finish. Run 24 is release 1.1, both levels from a clean
 checkout with an empty build folder (``release_1_1``). Its layout is
 ``top_route.png``.
+
+Run 25 is release 1.2, both levels from a clean checkout with an empty
+build folder (``release_1_2``). A first build of its partition failed the
+slew check at FF and was built again with a 20% repair margin; the row is
+the second build. Its layouts are ``top_route.png`` and
+``channel_route_run25.png``.
